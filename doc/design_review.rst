@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. Each finding below comes with
+a concrete failing case. R1 to R11 came from the review of the plan, and S1 to
+S5 from the second review of the stream, segment and handshake rules. None of
+the fixes eases a requirement. The bench runs are named by their ``+test``
+argument. In the status column, written means that the run exists in the
+testbench but its result on the RTL is not yet recorded.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 8 35 32 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - The range is stepped once per 100 ns sample. For a Mars pass (1.2e10
+       samples of delay) the second and third differences are 2^-56 and 2^-93
+       sample and vanish in a 64-bit register, so every cubic segment becomes
+       a line and the carrier is 12 to 50 cycles off at X band after 10 s.
+     - Base ``B`` plus 64-bit differences at 2^-46 sample, stepped exactly once
+       per 2^16 samples, with a linear per-sample accumulator. Widths and the
+       longest segment are derived in the specification, section Range model.
+     - model/test_model.py against a double-precision cubic; bench
+       ``segments``, bit for bit over a step and a segment boundary
+     - written
+   * - R2
+     - medium
+     - A coefficient write on port 0 in the cycle in which port 1 reads the
+       same word gives undefined read data and a race in simulation.
+     - Coefficient macros use port 0 only, with four fixed read slots in eight
+       and writes in the free slots. The outcome of a live table change is
+       stated in the interface document.
+     - bench ``coef_live``
+     - written
+   * - R3
+     - medium
+     - The port 1 address pins sit on the east side and bottom face, not with
+       dout1 on the top face, so mirrored rows would route read addresses
+       through a 60 um channel and fail late in routing.
+     - Pin faces taken from the LEF into the floorplan. Coefficient macros use
+       port 0 alone (bottom face and lower west side), and staging macros get
+       both faces and their east side.
+     - floorplan check in CI; global route with no overflow at the macro gaps
+     - planned
+   * - R4
+     - high
+     - A coefficient write while rst_dsp_n is held or clk_dsp is stopped is
+       never acknowledged, HREADYOUT stays low and the whole AHB bus stalls.
+     - An access that needs clk_dsp while it is in reset, or whose handshake
+       does not finish within 64 hclk cycles, ends with ERROR.
+     - bench ``reset_dsp`` and ``dsp_down``
+     - written
+   * - R5
+     - high
+     - With hresetn released through a two-flop synchronizer, a NONSEQ in the
+       first cycle after release is dropped and still completes with OKAY, so
+       a write is lost.
+     - hresetn is released synchronously by the fabric and taken directly by
+       the AHB logic, timed as an input with the AHB budget.
+     - bench ``reset_ahb`` (access in the first cycle); recovery and removal
+       in the timing run
+     - bench written, timing planned
+   * - R6
+     - medium
+     - rst_mem_n is held alone for 2 us with 12 words queued. The read
+       pointer's Gray code jumps several bits, and after release 144 words
+       already sent are written to the ring again, so the delay is silently
+       wrong.
+     - A reset of either fast domain stops the stream, and the stop clears both
+       sides of all four staging buffers and both ring positions. Streaming
+       restarts by handshake once both domains are out of reset.
+     - bench ``reset_mem`` and ``reset_dsp``
+     - written
+   * - R7
+     - high
+     - In shift only test_clk is defined, so the controllers' trigger
+       synchronizer and pulse counter on the raw fast clocks are unclocked, and
+       a select that follows scan_en in test_clk's high phase cuts a pulse
+       short.
+     - clk_dsp and clk_mem are defined at their pins in shift too. The
+       controller's select changes only while test_clk is low and the
+       functional gate is closed.
+     - shift timing with no unclocked register; bench ``capture`` and the
+       netlist simulation of 200 triggers at random phase
+     - bench written, timing planned
+   * - R8
+     - medium
+     - In shift test_clk spans three trees, and an hclk tree of 1.5 ns against
+       a clk_dsp tree near 2.9 ns gives 1.4 ns of skew, over the 0.6 ns limit.
+     - Every tree is built to one insertion target near 2.9 ns at the slow
+       corner, in every mode.
+     - trial clock tree run; skew and insertion script over every mode
+     - planned
+   * - R9
+     - high
+     - A core sized from the first synthesis at 45% is about 1,940 um wide,
+       leaving 94 um beside a 1,846 um macro row for four side-pin
+       clearances, and scan then lifts utilization to 47 to 49%.
+     - The outline is sized from the scan-inserted area with 60 um between
+       macros. A narrower core means a redesigned floorplan, not a changed
+       target.
+     - floorplan check in CI (utilization, gaps, pin sides); first placement
+       run record
+     - planned
+   * - R10
+     - high
+     - The middle band of 550 x 1,950 um less two staging macros offers about
+       0.69 mm2 for about 0.47 mm2 of logic, 68% before the tree and 75 to 78%
+       after repair. With this flow 68% has routed clean and 74% has not.
+     - Every region is budgeted from the scan-inserted count at no more than
+       about 60% placed density, and a deeper south channel takes units whose
+       outputs are nearest the west pins.
+     - regional density in the placement run record; global route with no
+       overflow
+     - planned
+   * - R11
+     - high
+     - At the slow corner the clk_dsp pin route (0.5 ns), the controller (1.0
+       to 1.3 ns), two or three buffer levels (0.7 to 1.1 ns) and a leaf clock
+       gate (0.8 to 1.0 ns) give 3.1 to 4.1 ns with derate, over the 3.2 ns
+       cap.
+     - Stage budget of 0.5, 1.0, 1.0 and 0.5 ns with 0.2 ns margin, checked by
+       a trial tree before RTL freeze. A gate level is removed where it fails,
+       and clk_mem is rooted in the east.
+     - trial clock tree run; insertion script in every mode
+     - planned
+   * - S1
+     - high
+     - rst_dsp_n is asserted alone during AXI4 traffic. The clk_mem side could
+       abandon bursts whose address was accepted, which breaks the protocol,
+       or restart while old responses are still due.
+     - On a stop the clk_mem side issues no new address, completes every
+       presented write burst with WSTRB 0x00, takes every outstanding B and R,
+       and only then clears and answers the restart handshake.
+     - bench ``reset_dsp``; model/ring_order.m for the ordering of bursts
+       and responses
+     - bench written, model passes
+   * - S2
+     - medium
+     - A new segment set had no start sample, so the legs could switch one
+       sample apart and the round-trip phase would jump.
+     - The set carries a start sample N0 and both legs load at it. A late set
+       loads two periods ahead and is flagged, and writes or a second commit
+       while pending get ERROR.
+     - bench ``segments``
+     - written
+   * - S3
+     - high
+     - One overflow or underrun in a staging buffer shifted every later sample
+       to a different ring position, so the replay delay changed for good.
+     - Positions count converter samples, so a lost sample keeps its position
+       and the clk_mem side writes a stale word there. An underrun makes the
+       reader skip ahead.
+     - bench ``stall``; model/staging_write.m and model/staging_read.m
+     - bench written, models pass
+   * - S4
+     - high
+     - After a reset of only one side of the AHB to clk_dsp handshake, or a
+       timeout, a stale request or acknowledge could make a false write or a
+       false completion.
+     - Each side, after its own reset, waits to see the other's level low. The
+       held address and data are not reset by hresetn, and a pending commit is
+       cancelled when clk_dsp is reset.
+     - bench ``reset_ahb``, ``reset_dsp``, ``dsp_down`` and ``registers``
+     - written
+   * - S5
+     - low
+     - A coefficient table change while the legs run mixes old and new taps in
+       outputs from the first written word of a phase to its last.
+     - No fix. Each word changes atomically, and the mix is the stated outcome,
+       which the reference model predicts. Software that needs a clean switch
+       stops the stream.
+     - bench ``coef_live``
+     - written
+
+The latency bound of 23 cycles holds only because the newest sample takes the
+last multiply step. At 24 taps the design grows to about 48,000 cells and six
+coefficient macros, so TAPS is fixed at 16 before the outline.
