@@ -76,7 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_dsp",
+      "+test=reset_mem",
+      "+test=reset_ahb",
+      "+test=axi_errors",
+      "+test=coef_live",
+      "+test=segments",
+      "+test=stall",
+      "+test=dsp_down",
+      "+test=capture",
+      "+test=registers",
+      "+test=cases +cases=noise,range_step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,7 +146,8 @@ module ltem_range (
         end
     end
 
-    // Segment registers and forward differences
+    // Segment registers and forward differences. The slices are written through case statements:
+    // Verilator misreads the variable part-select that Yosys writes out for an indexed store.
     logic [16:0] diff0_sum;
     logic [16:0] diff1_sum;
     logic [16:0] diff2_sum;
@@ -181,9 +182,28 @@ module ltem_range (
             scale_reg <= scale;
             diff_carry <= '0;
         end else if (diff_step) begin
-            diff0[diff_slice*16 +: 16] <= diff0_sum[15:0];
-            diff1[diff_slice*16 +: 16] <= diff1_sum[15:0];
-            diff2[diff_slice*16 +: 16] <= diff2_sum[15:0];
+            case (diff_slice)
+                2'd0: begin
+                    diff0[15:0] <= diff0_sum[15:0];
+                    diff1[15:0] <= diff1_sum[15:0];
+                    diff2[15:0] <= diff2_sum[15:0];
+                end
+                2'd1: begin
+                    diff0[31:16] <= diff0_sum[15:0];
+                    diff1[31:16] <= diff1_sum[15:0];
+                    diff2[31:16] <= diff2_sum[15:0];
+                end
+                2'd2: begin
+                    diff0[47:32] <= diff0_sum[15:0];
+                    diff1[47:32] <= diff1_sum[15:0];
+                    diff2[47:32] <= diff2_sum[15:0];
+                end
+                default: begin
+                    diff0[63:48] <= diff0_sum[15:0];
+                    diff1[63:48] <= diff1_sum[15:0];
+                    diff2[63:48] <= diff2_sum[15:0];
+                end
+            endcase
             diff_carry <= {diff2_sum[16], diff1_sum[16], diff0_sum[16]};
         end
     end
@@ -225,7 +245,12 @@ module ltem_range (
             accum <= {d0, 16'd0};
             accum_carry <= 1'b0;
         end else if (ready && (slot >= 3'd1) && (slot <= 3'd4)) begin
-            accum[accum_slice*20 +: 20] <= accum_sum[19:0];
+            case (accum_slice)
+                2'd0: accum[19:0] <= accum_sum[19:0];
+                2'd1: accum[39:20] <= accum_sum[19:0];
+                2'd2: accum[59:40] <= accum_sum[19:0];
+                default: accum[79:60] <= accum_sum[19:0];
+            endcase
             accum_carry <= accum_sum[20];
         end
     end

@@ -334,9 +334,17 @@ module ltem_regs #(
         end
     end
 
-    assign coef_write = data_write;
-    assign coef_macro = data_addr[13:11];
-    assign coef_addr = data_addr[10:2];
+    // The request's address and direction are held apart from the data phase registers. A request that
+    // timed out against a stopped clk_dsp can still be taken there later, and must then carry its own
+    // address, never that of a later register access.
+    always_ff @(posedge hclk) begin
+        if (coef_raise) begin
+            coef_write <= data_write;
+            coef_macro <= data_addr[13:11];
+            coef_addr <= data_addr[10:2];
+        end
+    end
+
     assign coef_wdata = coef_data;
 
     // Response
@@ -514,6 +522,6 @@ module ltem_regs #(
     end
 
     // Outside read data phases the bus sees zero
-    assign hrdata = data_read ? (data_coef ? coef_data : register_data) : 32'd0;
+    assign hrdata = (data_read & ~hresp) ? (data_coef ? coef_data : register_data) : 32'd0;
 
 endmodule
