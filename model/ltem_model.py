@@ -4,7 +4,7 @@ import bisect
 import math
 from dataclasses import dataclass, field
 
-TAPS = 16
+TAPS = 8
 PHASES = 256
 RANGE_STEP_LOG2 = 16
 CORDIC_GAIN = 19898

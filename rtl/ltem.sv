@@ -3,7 +3,7 @@
 // range model, through a polyphase interpolator and a carrier rotator. The two legs share the coefficient macros,
 // the AXI4 master and the AHB-Lite register file.
 module ltem #(
-    parameter int TAPS = 16
+    parameter int TAPS = 8
 ) (
     input  logic        clk_dsp,
     input  logic        clk_mem,

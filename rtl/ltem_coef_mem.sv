@@ -6,7 +6,7 @@
 // slot X + 3. An AHB word access arrives through a four-phase handshake and takes the next
 // slot in which its macro is idle, whether or not the stream is running.
 module ltem_coef_mem #(
-    parameter int TAPS = 16
+    parameter int TAPS = 8
 ) (
     input  logic                  clk,
     input  logic                  rst_n,

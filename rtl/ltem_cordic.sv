@@ -31,6 +31,8 @@ module ltem_cordic (
     logic [19:0] x_reg;
     logic [19:0] y_reg;
     logic [19:0] z_reg;
+    logic        dir_even;
+    logic        dir_odd;
     logic        gain_first;
     logic        gain_second;
 
@@ -41,17 +43,76 @@ module ltem_cordic (
     logic [GW-16:0] gain_q_carry;
     logic           gain_q_low;
 
-    // One iteration, d = +1 when z >= 0
-    function automatic logic [59:0] iterate(input logic [19:0] x, input logic [19:0] y, input logic [19:0] z, input logic [3:0] shift, input logic [19:0] step);
-        logic [19:0] x_shifted;
-        logic [19:0] y_shifted;
-        x_shifted = $signed(x) >>> shift;
-        y_shifted = $signed(y) >>> shift;
-        if (!z[19]) begin
-            return {x - y_shifted, y + x_shifted, z - step};
-        end else begin
-            return {x + y_shifted, y - x_shifted, z + step};
-        end
+    // 3:2 compressor on 20-bit rows
+    function automatic logic [39:0] compress20(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+        logic [19:0] sum;
+        logic [19:0] carry;
+        sum = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {sum, carry};
+    endfunction
+
+    // Four rows, two unit corrections and a late carry, resolved by carry select
+    function automatic logic [19:0] sum_rows(input logic [19:0] r0, input logic [19:0] r1, input logic [19:0] r2, input logic [19:0] r3, input logic one0, input logic one1, input logic late_carry);
+        logic [19:0] s1;
+        logic [19:0] c1;
+        logic [19:0] s2;
+        logic [19:0] c2;
+        logic [20:0] plain;
+        logic [20:0] plus_one;
+        {s1, c1} = compress20(r0, r1, r2);
+        c1[0] = one0;
+        {s2, c2} = compress20(s1, c1, r3);
+        c2[0] = one1;
+        plain = {s2, 1'b0} + {c2, 1'b0};
+        plus_one = {s2, 1'b1} + {c2, 1'b1};
+        return late_carry ? plus_one[20:1] : plain[20:1];
+    endfunction
+
+    // Iterations i and i+1 with known directions (1 for d = +1)
+    //
+    // The second iteration needs y' >>> (i+1) before y' is resolved. We split it as
+    // floor((y + s) / 2^k) = (y >>> k) + (s >>> k) + carry into bit k of y + s, so each output is
+    // one carry-save sum with that carry selected at the end, and no adder feeds another.
+    function automatic logic [39:0] iterate_twice(input logic [19:0] x, input logic [19:0] y, input logic [3:0] shift, input logic dir1, input logic dir2);
+        logic [19:0] mask1;
+        logic [19:0] mask2;
+        logic [4:0]  shift_next;
+        logic [4:0]  shift_far;
+        logic [19:0] x_shift1;
+        logic [19:0] y_shift1;
+        logic [19:0] x_shift2;
+        logic [19:0] y_shift2;
+        logic [19:0] x_shift3;
+        logic [19:0] y_shift3;
+        logic [15:0] x_step;
+        logic [15:0] y_step;
+        logic [16:0] x_low;
+        logic [16:0] y_low;
+        logic [15:0] x_carries;
+        logic [15:0] y_carries;
+        logic [19:0] x_next;
+        logic [19:0] y_next;
+        mask1 = {20{dir1}};
+        mask2 = {20{dir2}};
+        shift_next = {1'b0, shift} + 5'd1;
+        shift_far = {shift, 1'b0} + 5'd1;
+        x_shift1 = $signed(x) >>> shift;
+        y_shift1 = $signed(y) >>> shift;
+        x_shift2 = $signed(x) >>> shift_next;
+        y_shift2 = $signed(y) >>> shift_next;
+        x_shift3 = $signed(x) >>> shift_far;
+        y_shift3 = $signed(y) >>> shift_far;
+        // carries into bit i+1 of x' and y'
+        x_step = y_shift1[15:0] ^ mask1[15:0];
+        y_step = x_shift1[15:0] ^ ~mask1[15:0];
+        x_low = {1'b0, x[15:0]} + {1'b0, x_step} + {16'd0, dir1};
+        y_low = {1'b0, y[15:0]} + {1'b0, y_step} + {16'd0, !dir1};
+        x_carries = x_low[15:0] ^ x[15:0] ^ x_step;
+        y_carries = y_low[15:0] ^ y[15:0] ^ y_step;
+        x_next = sum_rows(x, y_shift1 ^ mask1, y_shift2 ^ mask2, x_shift3 ^ ~mask1 ^ mask2, dir1, dir2, y_carries[shift_next[3:0]] ^ dir2);
+        y_next = sum_rows(y, x_shift1 ^ ~mask1, x_shift2 ^ ~mask2, y_shift3 ^ mask1 ^ ~mask2, !dir1, !dir2, x_carries[shift_next[3:0]] ^ !dir2);
+        return {x_next, y_next};
     endfunction
 
     // 3:2 compressor on carry-save rows
@@ -90,53 +151,120 @@ module ltem_cordic (
         return compress(c[0], c[1], c[2]);
     endfunction
 
-    // Quarter turn and first two iterations
+    // Quarter turn and iterations 0 and 1
     logic [15:0] angle_shifted;
     logic [1:0]  quadrant;
     logic        z_positive;
-    logic        negate_xi;
-    logic        negate_xq;
-    logic        negate_yi;
-    logic        negate_yq;
     logic [19:0] wide_i;
     logic [19:0] wide_q;
-    logic [19:0] first_x;
-    logic [19:0] first_y;
-    logic [19:0] first_z;
-    logic [59:0] second;
+    logic [19:0] start_x;
+    logic [19:0] start_y;
+    logic [39:0] first;
 
     always_comb begin
         angle_shifted = angle + 16'h2000;
         quadrant = angle_shifted[15:14];
         z_positive = angle_shifted[13];
-        case ({quadrant, z_positive})
-            3'b000: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b0010;
-            3'b001: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b0100;
-            3'b010: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b0100;
-            3'b011: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b1101;
-            3'b100: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b1101;
-            3'b101: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b1011;
-            3'b110: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b1011;
-            default: {negate_xi, negate_xq, negate_yi, negate_yq} = 4'b0010;
-        endcase
         wide_i = {{4{in_i[15]}}, in_i};
         wide_q = {{4{in_q[15]}}, in_q};
-        first_x = (wide_i ^ {20{negate_xi}}) + (wide_q ^ {20{negate_xq}}) + {18'd0, negate_xi & negate_xq, negate_xi ^ negate_xq};
-        first_y = (wide_i ^ {20{negate_yi}}) + (wide_q ^ {20{negate_yq}}) + {18'd0, negate_yi & negate_yq, negate_yi ^ negate_yq};
-        // After the 1/8-turn step the residual angle is the low fraction of the turn, sign extended
-        first_z = {{2{angle_shifted[13]}}, angle_shifted[13:0], 4'd0};
-        second = iterate(first_x, first_y, first_z, 4'd1, ATAN[1]);
+        case (quadrant)
+            2'd0: begin
+                start_x = wide_i;
+                start_y = wide_q;
+            end
+            2'd1: begin
+                start_x = -wide_q;
+                start_y = wide_i;
+            end
+            2'd2: begin
+                start_x = -wide_i;
+                start_y = -wide_q;
+            end
+            default: begin
+                start_x = wide_q;
+                start_y = -wide_i;
+            end
+        endcase
+        // d1 is always the opposite of d0 because A0 is exactly 1/8 turn
+        first = iterate_twice(start_x, start_y, 4'd0, z_positive, !z_positive);
     end
 
-    // Two iterations per cycle
-    logic [3:0]  shift_even;
-    logic [59:0] even;
-    logic [59:0] odd;
+    // Directions of iterations 2 and 3 and the angle left after them
+    //
+    // The angle after iteration 1 is z1 = 16 * t[13:0] read as signed. Every candidate for z2, z3
+    // and z4 is z1 plus a constant, so all are formed side by side and picked as the signs appear.
+    logic [19:0] first_z;
+    logic [19:0] first_step;
+    logic [19:0] z2;
+    logic [19:0] z3_pos;
+    logic [19:0] z3_neg;
+    logic [19:0] z3;
+    logic [19:0] z4_pp;
+    logic [19:0] z4_pn;
+    logic [19:0] z4_np;
+    logic [19:0] z4_nn;
+    logic [19:0] z4;
+    logic        d2;
+    logic        d3;
 
     always_comb begin
-        shift_even = {round, 1'b0};
-        even = iterate(x_reg, y_reg, z_reg, shift_even, ATAN[shift_even]);
-        odd = iterate(even[59:40], even[39:20], even[19:0], shift_even + 4'd1, ATAN[shift_even + 4'd1]);
+        first_z = {{2{angle_shifted[13]}}, angle_shifted[13:0], 4'd0};
+        first_step = angle_shifted[13] ? ATAN[1] : -ATAN[1];
+        z2 = first_z + first_step;
+        z3_pos = first_z + (first_step - ATAN[2]);
+        z3_neg = first_z + (first_step + ATAN[2]);
+        z4_pp = first_z + (first_step - ATAN[2] - ATAN[3]);
+        z4_pn = first_z + (first_step - ATAN[2] + ATAN[3]);
+        z4_np = first_z + (first_step + ATAN[2] - ATAN[3]);
+        z4_nn = first_z + (first_step + ATAN[2] + ATAN[3]);
+        d2 = !z2[19];
+        z3 = d2 ? z3_pos : z3_neg;
+        d3 = !z3[19];
+        case ({d2, d3})
+            2'b11: z4 = z4_pp;
+            2'b10: z4 = z4_pn;
+            2'b01: z4 = z4_np;
+            default: z4 = z4_nn;
+        endcase
+    end
+
+    // Angle path one round ahead of x and y
+    //
+    // The step over two iterations is one of four constants, so the next angle is the better of two
+    // adds picked by the sign after the first iteration, instead of two adds in a row.
+    localparam logic [19:0] STEP_PP [8] = '{
+        -(ATAN[0] + ATAN[1]),   -(ATAN[2] + ATAN[3]),   -(ATAN[4] + ATAN[5]),   -(ATAN[6] + ATAN[7]),
+        -(ATAN[8] + ATAN[9]),   -(ATAN[10] + ATAN[11]), -(ATAN[12] + ATAN[13]), -(ATAN[14] + ATAN[15])
+    };
+    localparam logic [19:0] STEP_PN [8] = '{
+        -(ATAN[0] - ATAN[1]),   -(ATAN[2] - ATAN[3]),   -(ATAN[4] - ATAN[5]),   -(ATAN[6] - ATAN[7]),
+        -(ATAN[8] - ATAN[9]),   -(ATAN[10] - ATAN[11]), -(ATAN[12] - ATAN[13]), -(ATAN[14] - ATAN[15])
+    };
+    localparam logic [19:0] STEP_NP [8] = '{
+        ATAN[0] - ATAN[1],      ATAN[2] - ATAN[3],      ATAN[4] - ATAN[5],      ATAN[6] - ATAN[7],
+        ATAN[8] - ATAN[9],      ATAN[10] - ATAN[11],    ATAN[12] - ATAN[13],    ATAN[14] - ATAN[15]
+    };
+    localparam logic [19:0] STEP_NN [8] = '{
+        ATAN[0] + ATAN[1],      ATAN[2] + ATAN[3],      ATAN[4] + ATAN[5],      ATAN[6] + ATAN[7],
+        ATAN[8] + ATAN[9],      ATAN[10] + ATAN[11],    ATAN[12] + ATAN[13],    ATAN[14] + ATAN[15]
+    };
+
+    logic [2:0]  next_pair;
+    logic [19:0] z_mid;
+    logic [19:0] z_next_pos;
+    logic [19:0] z_next_neg;
+    logic        d_next_even;
+    logic        d_next_odd;
+    logic [39:0] rotated;
+
+    always_comb begin
+        next_pair = round + 3'd1;
+        d_next_even = !z_reg[19];
+        z_mid = d_next_even ? z_reg - ATAN[{next_pair, 1'b0}] : z_reg + ATAN[{next_pair, 1'b0}];
+        d_next_odd = !z_mid[19];
+        z_next_pos = z_reg + (d_next_even ? STEP_PP[next_pair] : STEP_NP[next_pair]);
+        z_next_neg = z_reg + (d_next_even ? STEP_PN[next_pair] : STEP_NN[next_pair]);
+        rotated = iterate_twice(x_reg, y_reg, {round, 1'b0}, dir_even, dir_odd);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -145,12 +273,20 @@ module ltem_cordic (
             x_reg <= '0;
             y_reg <= '0;
             z_reg <= '0;
+            dir_even <= 1'b0;
+            dir_odd <= 1'b0;
         end else if (start) begin
             round <= 3'd1;
-            {x_reg, y_reg, z_reg} <= second;
+            {x_reg, y_reg} <= first;
+            z_reg <= z4;
+            dir_even <= d2;
+            dir_odd <= d3;
         end else if (round != 3'd0) begin
             round <= round + 3'd1;
-            {x_reg, y_reg, z_reg} <= odd;
+            {x_reg, y_reg} <= rotated;
+            z_reg <= d_next_odd ? z_next_pos : z_next_neg;
+            dir_even <= d_next_even;
+            dir_odd <= d_next_odd;
         end
     end
 

@@ -7,7 +7,7 @@
 // last stage adds the two rows and saturates to 16 bits, or gives zero when a window
 // sample was missing.
 module ltem_interp #(
-    parameter int TAPS = 16
+    parameter int TAPS = 8
 ) (
     input  logic                  clk,
     input  logic                  rst_n,

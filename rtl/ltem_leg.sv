@@ -6,7 +6,7 @@
 // the newest one three cycles before its multiply slot. A step other than 0, 1 or 2 empties
 // the window and starts a refill. The interpolated sample is rotated and registered at out_iq.
 module ltem_leg #(
-    parameter int TAPS = 16,
+    parameter int TAPS = 8,
     parameter int OFFSET = 0
 ) (
     input  logic                  clk,

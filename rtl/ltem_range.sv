@@ -146,8 +146,8 @@ module ltem_range (
         end
     end
 
-    // Segment registers and forward differences. The slices are written through case statements:
-    // Verilator misreads the variable part-select that Yosys writes out for an indexed store.
+    // Segment registers and forward differences. The slices are written through case statements, since
+    // the variable part-select that Yosys writes out for an indexed store is misread in simulation.
     logic [16:0] diff0_sum;
     logic [16:0] diff1_sum;
     logic [16:0] diff2_sum;

@@ -4,7 +4,7 @@
 // handshake runs or an earlier acknowledge is still high. An access that needs clk_dsp while that domain is in
 // reset, or that waits 64 cycles, ends with a two-cycle ERROR response so the bus never stalls.
 module ltem_regs #(
-    parameter int TAPS = 16
+    parameter int TAPS = 8
 ) (
     input  logic        hclk,
     input  logic        hresetn,

@@ -1,6 +1,6 @@
 // Flop window of the TAPS newest read samples of one leg, tap 0 oldest
 module ltem_window #(
-    parameter int TAPS = 16
+    parameter int TAPS = 8
 ) (
     input  logic                clk,
     input  logic                rst_n,

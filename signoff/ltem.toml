@@ -31,3 +31,38 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains and the clock gates' test enables are connected in the flow after synthesis"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM views limit these pins to a 0.04 ns slew that no cell can drive, so they are held to the SDC's 0.5 ns"
+
+# Clock-domain crossings, in the order in which they are matched
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_gray", "*_toggle", "*run", "*running", "*dsp_up", "*mem_ready", "*seg_req", "*seg_ack", "*coef_req", "*coef_ack",
+        "u_rst_*_sync.released", "scan_trigger"]
+to = ["*_sync.meta"]
+reason = "two-flop ltem_sync stages take the Gray staging pointers, the request, acknowledge, run and status levels, the event toggles and scan_trigger"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_mem_n"]
+to = ["u_rst_*_sync.*", "u_occ_*.u_reset_sync.*", "u_occ_*.reset_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain and of each clock controller"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_mem_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronizers pass the pins straight through, and the tester changes the resets only while the clocks are stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["*ring_base", "*ring_log2", "*noise_gain", "*noise_seed", "*noise_shape"]
+reason = "the ring and noise settings change only while CONTROL.run is 0, when neither clk_dsp nor clk_mem reads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*seg_*", "*coef_*", "u_regs.read_leg"]
+reason = "segment shadow and coefficient request data stay stable while their synchronized request is high, and coefficient read data while the synchronized acknowledge is high"

@@ -7,8 +7,9 @@ module ltem_tb;
   localparam logic [31:0] CASE_MAGIC = 32'h4C54454D;
   localparam logic [31:0] CASE_END = 32'h454E4421;
   localparam logic [31:0] ID_VALUE = 32'h4C54454D;
-  localparam int TAPS = 16;
+  localparam int TAPS = 8;
   localparam int COEF_MACROS = TAPS / 4;
+  localparam logic [15:0] COEF_LAST_WORD = 16'h4000 + 16'((COEF_MACROS - 1) * 'h800) + 16'h0008;
 
   // Register map
   localparam logic [15:0] REG_ID = 16'h000;
@@ -1398,7 +1399,7 @@ module ltem_tb;
     if (ahb_last_waits > 70)
       fail($sformatf("coefficient read with clk_dsp stopped held the bus %0d cycles", ahb_last_waits));
     $display("coefficient read with clk_dsp stopped: ERROR after %0d wait states", ahb_last_waits);
-    ahb_expect_error(REG_COEF + 16'h1808, 1, 32'h5555_6666, SIZE_WORD);
+    ahb_expect_error(COEF_LAST_WORD, 1, 32'h5555_6666, SIZE_WORD);
     ahb_transfer(REG_SEG_COMMIT, 1, 32'd1, SIZE_WORD, 0, data, error, completed);
     if (!completed || error)
       fail("SEG_COMMIT with clk_dsp stopped not completed with OKAY");
@@ -1410,12 +1411,12 @@ module ltem_tb;
     ahb_check(REG_STATUS, 32'h2, 32'hF);
 
     // Handshake after the stop
-    ahb_read(REG_COEF + 16'h1808, data);
+    ahb_read(COEF_LAST_WORD, data);
     if (data === 32'h5555_6666)
       $display("timed-out coefficient write took effect after clk_dsp returned");
     ahb_check(REG_COEF, 32'h1111_2222, '1);
-    ahb_write(REG_COEF + 16'h1808, 32'h7777_8888);
-    ahb_check(REG_COEF + 16'h1808, 32'h7777_8888, '1);
+    ahb_write(COEF_LAST_WORD, 32'h7777_8888);
+    ahb_check(COEF_LAST_WORD, 32'h7777_8888, '1);
     ahb_expect_error(REG_SEG_COMMIT, 1, 32'd1, SIZE_WORD);
     ahb_expect_error(REG_SEGMENT, 1, 32'd1, SIZE_WORD);
     ahb_check(REG_SEGMENT, 32'd0, '1);

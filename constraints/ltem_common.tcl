@@ -1,0 +1,18 @@
+# Drivers, loads, slew limit and derates of every ltem mode
+
+# Port drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# Slew limit
+# The SRAM macros' address and mask pins carry a 0.04 ns limit that no cell can meet. Sign-off holds them to this
+# limit instead, which is the one the macros' Liberty gives their other inputs.
+set_max_transition 0.5 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have only a typical view, so they take 10% each way at every corner
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]

@@ -1,0 +1,98 @@
+# ltem functional mode
+source constraints/ltem_common.tcl
+
+# Clocks
+create_clock -name clk_dsp -period 12.5 [get_ports clk_dsp]
+create_clock -name clk_mem -period 13.333 [get_ports clk_mem]
+create_clock -name hclk -period 25.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.35 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 0.40 [get_clocks clk_mem]
+set_clock_uncertainty -setup 0.75 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# The test controller holds scan_mode and scan_en low in functional mode, so both clock controllers pass their
+# pin clock, the hclk mux selects hclk and every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# test_clk is stopped low outside the test modes, and it reaches only the closed test gates and the hclk mux.
+set_case_analysis 0 [get_ports test_clk]
+
+source /opt/signoff/sdc.tcl
+
+# Converter streams
+set converter_inputs [get_ports {cnv_up_in_* cnv_dn_in_*}]
+set converter_outputs [get_ports {cnv_up_out_* cnv_dn_out_*}]
+set outside [at_mean_arrival clk_dsp]
+set_input_delay {*}$outside -max 4.5 $converter_inputs
+set_input_delay {*}$outside -min 0.0 $converter_inputs
+set_output_delay {*}$outside -max 5.0 $converter_outputs
+set_output_delay {*}$outside -min 0.0 $converter_outputs
+
+# AXI4 master
+set axi_inputs [get_ports m_axi_* -filter "direction == input"]
+set axi_outputs [get_ports m_axi_* -filter "direction == output"]
+set outside [at_mean_arrival clk_mem]
+set_input_delay {*}$outside -max 6.0 $axi_inputs
+set_input_delay {*}$outside -min 0.0 $axi_inputs
+set_output_delay {*}$outside -max 6.0 $axi_outputs
+set_output_delay {*}$outside -min 0.0 $axi_outputs
+
+# AHB-Lite slave, with hresetn timed for recovery and removal
+set ahb_inputs [concat [get_ports s_ahb_* -filter "direction == input"] [get_ports hresetn]]
+set ahb_outputs [concat [get_ports s_ahb_* -filter "direction == output"] [get_ports irq]]
+set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 11.0 $ahb_inputs
+set_input_delay {*}$outside -min 0.0 $ahb_inputs
+set_output_delay {*}$outside -max 10.0 $ahb_outputs
+set_output_delay {*}$outside -min 0.0 $ahb_outputs
+
+# Asynchronous inputs
+# rst_dsp_n and rst_mem_n assert without a clock and are released through synchronizers in their own domains,
+# so only the wire delay is bounded, to one period of that domain, and removal is not checked.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_mem_n]
+set_false_path -hold -from [get_ports {rst_dsp_n rst_mem_n}]
+
+# scan_trigger enters only the clock controllers' trigger synchronizers, which sample it on the raw pin clocks,
+# so it is bounded by the shorter period with no hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_trigger]
+set_false_path -hold -from [get_ports scan_trigger]
+
+# Scan outputs
+# In functional mode scan_out shows the last register of each chain, which the tester reads only in shift.
+set_false_path -to [get_ports scan_out*]
+
+# Crossings between clk_dsp, clk_mem and hclk
+# Each such path ends at a two-flop synchronizer, carries data that a synchronized request or acknowledge holds
+# stable, or carries a setting that changes only while the stream is stopped. It is bounded by the shorter of the
+# two periods from the launching clock pin, so a new value settles within one cycle of either side, and hold is not
+# checked across the two clocks.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_mem]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_mem]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_dsp]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks hclk]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_mem]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_mem]
+
+# Gray pointers of the staging buffers
+# The first synchronizer stages of the four pointers per leg get 3.0 ns from the launching clock pin. With the
+# 0.6 ns skew allowed between the launching registers, a pointer's bits then reach the first stage within 3.6 ns
+# of one another, inside the 4 ns limit on their spread.
+set gray_first_stages [get_pins {u_*_write_stage.u_*_sync.meta*/D u_*_read_stage.u_*_sync.meta*/D}]
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks {clk_dsp clk_mem}] -to $gray_first_stages
