@@ -7,8 +7,8 @@ it and read only the requirements and the plan. Each finding below comes with
 a concrete failing case. R1 to R11 came from the review of the plan, and S1 to
 S5 from the second review of the stream, segment and handshake rules. None of
 the fixes eases a requirement. The bench runs are named by their ``+test``
-argument. In the status column, written means that the run exists in the
-testbench but its result on the RTL is not yet recorded.
+argument. In the status column, passes means that the run passes on the RTL
+at 8 taps, and planned means that the run is not yet made.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -31,7 +31,7 @@ testbench but its result on the RTL is not yet recorded.
        longest segment are derived in the specification, section Range model.
      - model/test_model.py against a double-precision cubic; bench
        ``segments``, bit for bit over a step and a segment boundary
-     - written
+     - passes
    * - R2
      - medium
      - A coefficient write on port 0 in the cycle in which port 1 reads the
@@ -40,7 +40,7 @@ testbench but its result on the RTL is not yet recorded.
        and writes in the free slots. The outcome of a live table change is
        stated in the interface document.
      - bench ``coef_live``
-     - written
+     - passes
    * - R3
      - medium
      - The port 1 address pins sit on the east side and bottom face, not with
@@ -58,7 +58,7 @@ testbench but its result on the RTL is not yet recorded.
      - An access that needs clk_dsp while it is in reset, or whose handshake
        does not finish within 64 hclk cycles, ends with ERROR.
      - bench ``reset_dsp`` and ``dsp_down``
-     - written
+     - passes
    * - R5
      - high
      - With hresetn released through a two-flop synchronizer, a NONSEQ in the
@@ -68,7 +68,7 @@ testbench but its result on the RTL is not yet recorded.
        the AHB logic, timed as an input with the AHB budget.
      - bench ``reset_ahb`` (access in the first cycle); recovery and removal
        in the timing run
-     - bench written, timing planned
+     - bench passes, timing planned
    * - R6
      - medium
      - rst_mem_n is held alone for 2 us with 12 words queued. The read
@@ -79,7 +79,7 @@ testbench but its result on the RTL is not yet recorded.
        sides of all four staging buffers and both ring positions. Streaming
        restarts by handshake once both domains are out of reset.
      - bench ``reset_mem`` and ``reset_dsp``
-     - written
+     - passes
    * - R7
      - high
      - In shift only test_clk is defined, so the controllers' trigger
@@ -91,7 +91,7 @@ testbench but its result on the RTL is not yet recorded.
        functional gate is closed.
      - shift timing with no unclocked register; bench ``capture`` and the
        netlist simulation of 200 triggers at random phase
-     - bench written, timing planned
+     - bench passes, timing and netlist simulation planned
    * - R8
      - medium
      - In shift test_clk spans three trees, and an hclk tree of 1.5 ns against
@@ -107,7 +107,8 @@ testbench but its result on the RTL is not yet recorded.
        clearances, and scan then lifts utilization to 47 to 49%.
      - The outline is sized from the scan-inserted area with 60 um between
        macros. A narrower core means a redesigned floorplan, not a changed
-       target.
+       target. At 8 taps each row holds one coefficient macro and one staging
+       macro (1,163 um), so the row no longer sets the width.
      - floorplan check in CI (utilization, gaps, pin sides); first placement
        run record
      - planned
@@ -143,7 +144,7 @@ testbench but its result on the RTL is not yet recorded.
        and only then clears and answers the restart handshake.
      - bench ``reset_dsp``; model/ring_order.m for the ordering of bursts
        and responses
-     - bench written, model passes
+     - bench and model pass
    * - S2
      - medium
      - A new segment set had no start sample, so the legs could switch one
@@ -152,7 +153,7 @@ testbench but its result on the RTL is not yet recorded.
        loads two periods ahead and is flagged, and writes or a second commit
        while pending get ERROR.
      - bench ``segments``
-     - written
+     - passes
    * - S3
      - high
      - One overflow or underrun in a staging buffer shifted every later sample
@@ -161,7 +162,7 @@ testbench but its result on the RTL is not yet recorded.
        and the clk_mem side writes a stale word there. An underrun makes the
        reader skip ahead.
      - bench ``stall``; model/staging_write.m and model/staging_read.m
-     - bench written, models pass
+     - bench and models pass
    * - S4
      - high
      - After a reset of only one side of the AHB to clk_dsp handshake, or a
@@ -171,7 +172,7 @@ testbench but its result on the RTL is not yet recorded.
        held address and data are not reset by hresetn, and a pending commit is
        cancelled when clk_dsp is reset.
      - bench ``reset_ahb``, ``reset_dsp``, ``dsp_down`` and ``registers``
-     - written
+     - passes
    * - S5
      - low
      - A coefficient table change while the legs run mixes old and new taps in
@@ -180,8 +181,10 @@ testbench but its result on the RTL is not yet recorded.
        which the reference model predicts. Software that needs a clean switch
        stops the stream.
      - bench ``coef_live``
-     - written
+     - passes
 
-The latency bound of 23 cycles holds only because the newest sample takes the
-last multiply step. At 24 taps the design grows to about 48,000 cells and six
-coefficient macros, so TAPS is fixed at 16 before the outline.
+The latency bound of 23 cycles holds at every legal tap count because the
+newest sample always takes the last multiply step. The first synthesis gave
+76,543 cells at 8 taps and 94,876 at 16 (run record First synthesis and the
+choice of TAPS), so TAPS is fixed at 8 before the outline, with two
+coefficient macros and six macros in all.

@@ -241,9 +241,7 @@ and ignore writes.
    0x080 to 0x0A8   uplink segment      RW      0           shadow set, below
    0x0C0 to 0x0E8   downlink segment    RW      0           shadow set, below
    0x4000 to        COEF                RW      unknown     coefficient words, below
-   0x4000 +
-   0x800 * TAPS/4
-   - 4
+   0x4FFC
    ===============  ==================  ======  ==========  ==============================================
 
 .. table:: Segment shadow registers, offsets from 0x080 (uplink) and 0x0C0 (downlink)
@@ -280,8 +278,9 @@ and ignore writes.
    ===  ==================  =========================================================
 
 The coefficient word of macro ``m`` and word address ``a`` (``m < TAPS/4``,
-``a < 512``) is at ``0x4000 + 0x800 * m + 4 * a``, in the layout of the
-specification's section Coefficient memory. The SRAM contents are unknown after
+so ``m < 2`` at 8 taps, and ``a < 512``) is at ``0x4000 + 0x800 * m + 4 * a``,
+in the layout of the specification's section Coefficient memory. Addresses
+from 0x5000 to 0x7FFC are unmapped. The SRAM contents are unknown after
 power-up and are kept through every reset.
 
 STATUS.running is the synchronized ``running`` of clk_dsp. STATUS[2] and
@@ -292,7 +291,10 @@ writes 1 to it. RING_LOG2 takes values 8 to 36, and other values are reserved.
 RING_LOG2, the ring bases and the noise registers are static. Software
 changes them only while STATUS.running reads 0. A write to them while the
 stream runs is stored, but the stream then uses it from an unspecified cycle,
-so outputs are unspecified until the next start.
+so outputs are unspecified until the next start. The noise registers must also
+be stable for eight clk_dsp cycles before the stream starts, because the noise
+source computes the value of period 0 from them in the eight cycles before the
+start. Writing them at least 100 ns before CONTROL.run is set meets this.
 
 Where requests meet
 ===================
@@ -315,7 +317,7 @@ Coefficient memory
                                                      write's address phase use the old word, periods
                                                      whose reads follow its OKAY use the new one,
                                                      and the switch lies between. The reads of a
-                                                     period take place 18 to 25 clk_dsp cycles
+                                                     period take place 19 to 25 clk_dsp cycles
                                                      before its valid pulse.
    Several words of one phase rewritten while the    Outputs with that phase from the first written
    legs run                                          word to the last may mix old and new words. No
@@ -456,7 +458,7 @@ Streams and staging
                                                      start. The clk_mem side skips ahead to the
                                                      positions still needed, and the outputs are
                                                      exact again once the window is full.
-   Forward jump of the window position at a segment  As an underrun, for about an eighth of the jump
+   Forward jump of the window position at a segment  As an underrun, for about a quarter of the jump
    switch                                            in periods plus the fetch latency
                                                      (specification, section Window and output).
    Backward jump by J positions                      Outputs are zero for about J periods, until the

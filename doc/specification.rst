@@ -17,8 +17,12 @@ segments, carrier scales, noise settings and the coefficient table over
 AHB-Lite.
 
 The block is hardened flat in sky130hd as one level named ``ltem``. Its size
-is set by the parameter ``TAPS``, the interpolator length, which is 16 in this
-design (8, 12, 16, 20 and 24 are legal, with ``TAPS/4`` coefficient macros).
+is set by the parameter ``TAPS``, the interpolator length. The RTL accepts 8,
+12, 16, 20 and 24, with ``TAPS/4`` coefficient macros, and this design uses 8,
+so it has two coefficient macros and six macros in all. We chose 8 because it
+gave the count nearest the 40,000-cell target in the first synthesis (76,543
+cells, from the table in the run record First synthesis and the choice of
+TAPS).
 
 Data flow of one leg
 --------------------
@@ -66,7 +70,7 @@ and the register file.
    ==============================  =================================  ===================  ===================
    u_up_write_ram, u_dn_write_ram  sky130_sram_1kbyte_1rw1r_32x256_8  write, clk_dsp       read, clk_mem
    u_up_read_ram, u_dn_read_ram    sky130_sram_1kbyte_1rw1r_32x256_8  write, clk_mem       read, clk_dsp
-   u_coef_mem.u_coef_ram[0..3]     sky130_sram_2kbyte_1rw1r_32x512_8  read and write,      tied off
+   u_coef_mem.u_coef_ram[0..1]     sky130_sram_2kbyte_1rw1r_32x512_8  read and write,      tied off
                                                                       clk_dsp
    ==============================  =================================  ===================  ===================
 
@@ -109,11 +113,14 @@ crosses a 4 KB boundary. A read of a burst is issued only after the write
 response of that burst has returned. This read-after-acknowledged-write rule
 is the only ordering between a leg's writes and reads.
 
-The ring must hold every position from the oldest one a window still needs to
-the newest one written. With the inputs arriving one per period, that span is
-the integer delay plus ``TAPS/2`` plus the few periods by which the input
-count leads the output count,
-so ``2^N`` must exceed the largest integer delay by at least 1,024 positions.
+No hardware interlock keeps the write of position ``p + 2^N`` from reaching
+memory before the read of position ``p``, which uses the same ring slot. The
+ring length is therefore a software rule. ``2^N`` must be larger than the
+largest integer delay of the stream plus the staging depths, 256 positions of
+a staging buffer and 64 positions of the four bursts that may be in flight::
+
+   2^N > I_max + 256 + 64
+
 A Mars delay of 1.2e10 samples needs ``N = 34``, which is 64 GiB of memory per
 leg.
 
@@ -138,10 +145,11 @@ Read staging
 The read staging buffer also holds 256 words. The clk_mem side writes position
 ``A`` into slot ``A mod 256`` in order, and only while ``A - U_sync < 256``,
 where ``U`` is the oldest position that the clk_dsp side still needs. ``A`` and
-``U`` cross as Gray codes. ``A`` steps by one per stored word. ``U`` steps
-forward by at most one per clk_dsp cycle, never moves backward, and stays less
-than 256 ahead of ``A_sync`` so that every pointer difference fits the Gray
-range.
+``U`` cross as Gray codes. ``A`` steps by one per stored word. ``U`` never
+moves backward and steps forward at most once every two clk_dsp cycles, which
+gives its 40-bit compare a whole cycle. It steps only while it is at most 255
+positions ahead of ``A`` as seen in clk_dsp, so every pointer difference fits
+the Gray range.
 
 When ``U_sync`` passes ``A`` (the reader has moved on after an underrun or a
 forward jump), clk_mem skips. ``A`` steps by one per cycle up to ``U_sync``
@@ -170,11 +178,11 @@ then lies between taps ``TAPS/2 - 1`` and ``TAPS/2``.
 Normally ``C`` moves by 0, 1 or 2 from one period to the next. A larger forward
 move (a segment jump) empties the window, which is then refilled from the
 staging buffer one or two positions per period. Positions not yet refilled are
-zero and not ok. A forward jump of ``J`` positions also takes ``U`` about ``J``
-clk_dsp cycles to cross, so the output is zero for about ``J/8`` periods plus
-the fetch latency. After a backward move of ``J`` positions the positions below
-``U`` are not ok, so the output is zero for about ``J`` periods until the
-window has passed them.
+zero and not ok. A forward jump of ``J`` positions also takes ``U`` about
+``2J`` clk_dsp cycles to cross, so the output is zero for about ``J/4``
+periods plus the fetch latency and about ``TAPS`` periods of refill. After a
+backward move of ``J`` positions the positions below ``U`` are not ok, so the
+output is zero for about ``J`` periods until the window has passed them.
 
 The output is the interpolated and rotated value when all ``TAPS`` window
 samples are ok, and exactly zero otherwise. An output with a missing window
@@ -458,10 +466,10 @@ committed.
 Coefficient memory
 ==================
 
-Macro ``m`` (0 to ``TAPS/4 - 1``) holds taps ``4m`` to ``4m + 3`` of every phase
-in two words. Word address ``a = 2p + j`` (``j`` = 0 or 1) holds tap
-``4m + 2j`` in bits [15:0] and tap ``4m + 2j + 1`` in bits [31:16]. The AHB
-address of word ``(m, a)`` is ``0x4000 + 0x800 * m + 4 * a``.
+Macro ``m`` (0 to ``TAPS/4 - 1``, so 0 or 1 at 8 taps) holds taps ``4m`` to
+``4m + 3`` of every phase in two words. Word address ``a = 2p + j`` (``j`` = 0
+or 1) holds tap ``4m + 2j`` in bits [15:0] and tap ``4m + 2j + 1`` in bits
+[31:16]. The AHB address of word ``(m, a)`` is ``0x4000 + 0x800 * m + 4 * a``.
 
 Only port 0 is used. Port 1 is tied off (``csb1`` high, ``addr1`` zero, ``clk1``
 held), because its pins face away from the datapath. Each leg reads each macro
@@ -482,37 +490,41 @@ Schedule and latency
 
 Both legs run one fixed eight-cycle schedule in their local slots, four cycles
 apart. Every operation completes within one cycle or is split over slots by
-design, so no path needs a multicycle exception. With ``TAPS = 16`` the
-interpolator multiplies ``ceil(TAPS/8) = 2`` taps of I and of Q in each cycle,
-in order from tap 0, so the newest tap takes the last multiply step.
+design, so no path needs a multicycle exception. The interpolator has
+``ceil(TAPS/8)`` multiply lanes, so at 8 taps it multiplies one tap of I and
+one of Q in each cycle, in order from tap 0, and the newest tap takes the last
+multiply step. Each lane forms its 16 by 16 products as two 16 by 8 products,
+so a leg has four 16 by 8 multipliers.
 
 Port 0 slots
 ------------
 
-A leg reads word ``j`` of macro ``m`` in its local slot ``2 + 2m + j`` (mod 8),
-which is the slot in which the address is registered. The macro samples it one
-cycle later, and the word is at the interpolator's coefficient input three
-slots after the request, when multiply step ``2m + j`` loads its operands. In
-global cycles the schedule for ``TAPS = 16`` is:
+A leg reads word ``j`` of macro ``m`` in its local slot ``2 + 4m + 2j``
+(mod 8), which is the slot in which the address is registered. The macro
+samples it one cycle later, and the word is at the interpolator's coefficient
+input three slots after the request, when multiply step ``4m + 2j`` loads its
+operands. That step takes the low half of the word (tap ``4m + 2j``), and the
+lane keeps the high half for the next step. In global cycles the schedule is:
 
-.. table:: Port 0 schedule by global cycle, TAPS = 16 (request cycle)
+.. table:: Port 0 schedule by global cycle, TAPS = 8 (request cycle)
 
-   =====  =========  =========  =========  =========
-   cycle  macro 0    macro 1    macro 2    macro 3
-   =====  =========  =========  =========  =========
-   0      AHB        dn word 0  AHB        up word 0
-   1      AHB        dn word 1  AHB        up word 1
-   2      up word 0  AHB        dn word 0  AHB
-   3      up word 1  AHB        dn word 1  AHB
-   4      AHB        up word 0  AHB        dn word 0
-   5      AHB        up word 1  AHB        dn word 1
-   6      dn word 0  AHB        up word 0  AHB
-   7      dn word 1  AHB        up word 1  AHB
-   =====  =========  =========  =========  =========
+   =====  =========  =========
+   cycle  macro 0    macro 1
+   =====  =========  =========
+   0      dn word 1  up word 1
+   1      AHB        AHB
+   2      up word 0  dn word 0
+   3      AHB        AHB
+   4      up word 1  dn word 1
+   5      AHB        AHB
+   6      dn word 0  up word 0
+   7      AHB        AHB
+   =====  =========  =========
 
-For other values of ``TAPS`` empty macros are counted in front of macro 0 so
-that the newest tap still lands in the last step, and a third lane (20 and 24
-taps) reads its words on alternate steps.
+At 12 and 16 taps there are two lanes, and each step reads one word, in local
+slot ``2 + 2m + j``. Empty macros are counted in front of macro 0 so that the
+newest tap still lands in the last step. At 20 and 24 taps the third lane
+reads its words on alternate steps, as the single lane does at 8 taps.
 
 Latency
 -------
@@ -544,10 +556,12 @@ four cycles later, so the two legs are equal by construction.
    ==============================================  ==========  ===========
 
 The window passes the newest sample through in the cycle it arrives, so it
-adds no cycle. The total of 17 cycles is six under the bound, and the leg's
-output register drives the west pins directly. It shows its result in local
-slot 3, so ``cnv_up_out_valid`` comes in global cycle 3 and
-``cnv_dn_out_valid`` in cycle 7. The bench measures the count on both legs.
+adds no cycle. The count does not depend on ``TAPS``, because the newest tap
+always takes the last multiply step. The total of 17 cycles is six under the
+bound, and the leg's output register drives the west pins directly. It shows
+its result in local slot 3, so ``cnv_up_out_valid`` comes in global cycle 3
+and ``cnv_dn_out_valid`` in cycle 7. The output of period ``n`` therefore
+leaves in local slot 3 of period ``n + 3``.
 
 Throughput and buffer margins
 =============================
@@ -707,9 +721,9 @@ Macros and pins
    =================================  ==================  =====  ===========
    Macro                              Size (um)           Count  Area (mm2)
    =================================  ==================  =====  ===========
-   sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54      4      1.138
+   sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54      2      0.569
    sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.5      4      0.763
-   Total                                                         1.901
+   Total                                                         1.332
    =================================  ==================  =====  ===========
 
 The macros block met1 to met4, and signals route only on met1 to met4, so
@@ -743,63 +757,53 @@ gates and tap cells included) over the core area less the macro footprints::
    width     = sqrt(1.25 * core area),  height = 0.8 * width
 
 Scan adds 11 to 13% of cell area, so the cell area is taken from the
-scan-inserted netlist, never from the first synthesis. With an estimated
-0.56 mm2 of cells the core is 3.14 mm2, about 1,983 x 1,586 um, and the macros
-fill 60% of it.
+scan-inserted netlist, never from the first synthesis.
 
-We place two macro rows with a datapath band between them:
+We place two macro rows with a datapath band between them. Each row holds one
+coefficient macro and one read staging macro:
 
 .. table:: Regions
 
    ===========================  ===========================================================
    Region                       Contents
    ===========================  ===========================================================
-   North row                    u_coef_ram[0] and [1] unmirrored, flush with the north edge,
-                                port 0 facing the band. u_up_read_ram at the east end,
-                                mirrored so dout1 faces the band, 60 um below the edge for
-                                its port 0 and address pins.
+   North row                    u_coef_ram[0] unmirrored, flush with the north edge, port 0
+                                facing the band. u_up_read_ram at the east end, mirrored
+                                so dout1 faces the band, 60 um below the edge for its port
+                                0 and address pins.
    Middle band, about 600 um    Converter registers in the west. Uplink lane above and
                                 downlink lane below, each window and interpolator between
                                 the coefficient faces. u_up_write_ram and u_dn_write_ram,
                                 the AXI4 master and staging control in the east.
-   South row                    u_coef_ram[2] and [3] mirrored so port 0 faces the band.
+   South row                    u_coef_ram[1] mirrored so port 0 faces the band.
                                 u_dn_read_ram at the east end, unmirrored.
    South channel, about 150 um  Register file, reset synchronizers, controllers' test
                                 logic, AHB-Lite, reset and test pins. Range models, noise
                                 sources or CORDICs move here when the band needs room.
    ===========================  ===========================================================
 
-A row of two coefficient macros and one staging macro is 1,846 um wide. With
-60 um in each of the two gaps for the side pins it is 1,966 um, and the west
-pins of u_coef_ram[0] and the east pins of the staging macro need narrow edge
-channels beyond that. The 45% outline from the estimated cell area is 1,983 um
-wide, which leaves 17 um for the two edge channels together, and a core of
-1,990 um would leave 24 um. The width is therefore checked against the row as
-soon as the scan-inserted count is known. The height is two rows of
-416.54 um, the band and the south channel, 1,583 um against 1,586 um. If the scan-inserted count gives a narrower core, the
-floorplan is redesigned around it (for example with a staging macro moved into
-the band), and the utilization target stays.
+A row is 1,163 um of macros plus a 60 um gap for the side pins between them,
+well short of any core width that the 45% target gives, so the outline is set
+by the utilization target alone.
 
 Every region is budgeted from the scan-inserted count at no more than about
-60% placed density before the clock tree. The figures below are taken from the
-synthesis and scan runs.
+60% placed density before the clock tree. The table gives the method, and the
+values are recorded in the placement run record.
 
 .. table:: Area and region budget
 
-   ============================================  ==========
-   Figure                                        Value
-   ============================================  ==========
-   First synthesis, cells                        *fill*
-   First synthesis, cell area (mm2)              *fill*
-   Scan-inserted cell area (mm2)                 *fill*
-   Scan share of cell area                       *fill*
-   Core area at 45% (mm2)                        *fill*
-   Core width x height (um)                      *fill*
-   Middle band, area less macros (mm2)           *fill*
-   Middle band, cell area assigned (mm2)         *fill*
-   Middle band, placed density                   *fill*
-   South channel, placed density                 *fill*
-   ============================================  ==========
+   ==================================  =======================================================
+   Figure                              Method
+   ==================================  =======================================================
+   Cell area                           scan-inserted netlist, scan flops, clock gates and tap
+                                       cells included
+   Core area                           macro area + cell area / 0.45
+   Core width and height               5:4 outline from the core area
+   Band and channel areas              region outline less macro footprints and blockages
+   Cell area per region                cells of the units assigned to the region
+   Placed density per region           cell area per region over the region's area, at most
+                                       about 60%
+   ==================================  =======================================================
 
 Macro edges sit on the power grid's pitch. Rows beside macros are at least
 14 um tall or left empty, and soft blockages keep logic out of the gaps
@@ -822,7 +826,7 @@ Insertion is measured from the clock pin, through the controller, to every
 flop and macro clock pin, in every mode, against the caps in the clocks table.
 Skew must stay within 0.6 ns in each domain of each mode, test_clk included.
 
-The clk_dsp tree reaches all eight macros from the west pin through its
+The clk_dsp tree reaches all six macros from the west pin through its
 controller, so it is the longest. We budget it stage by stage at the slow
 corner with 5% derate:
 
@@ -868,6 +872,11 @@ come in order with the data of their own burst, that no burst is read ahead of
 its write response, and that acknowledged bursts stay intact until read. It
 leaves out the staging buffers, error responses, the drain after a reset and
 the reader's skip.
+
+The model holds back a ring write until the read of the burst that last used
+its slot has completed. The design has no such interlock, and with the guard
+taken out the model fails on a write that overtakes a read of the same slot.
+In the design the ring length rule of section `Ring buffer`_ takes its place.
 
 ``model/staging_write.m`` follows the write staging pointers cycle by cycle,
 with four slots, Gray pointers over eight values, and synchronizers that may

@@ -144,11 +144,12 @@ class NoiseTest(unittest.TestCase):
 
 class DatapathTest(unittest.TestCase):
     def test_interpolator_rounding_and_saturation(self):
-        coefs = [0] * model.TAPS
-        coefs[8] = 16384
-        samples = [(0, 0)] * model.TAPS
-        samples[8] = (3, -3)
-        self.assertEqual(model.interpolate(coefs, samples), (2, -1))
+        for tap in range(model.TAPS):
+            coefs = [0] * model.TAPS
+            coefs[tap] = 16384
+            samples = [(0, 0)] * model.TAPS
+            samples[tap] = (3, -3)
+            self.assertEqual(model.interpolate(coefs, samples), (2, -1), tap)
         coefs = [32767] * model.TAPS
         samples = [(32767, -32768)] * model.TAPS
         self.assertEqual(model.interpolate(coefs, samples), (32767, -32768))
@@ -180,8 +181,14 @@ class DatapathTest(unittest.TestCase):
     def test_coefficient_word_layout(self):
         table = [[p * 100 + t for t in range(model.TAPS)] for p in range(model.PHASES)]
         words = model.table_to_words(table)
-        self.assertEqual(words[(2, 2 * 5 + 1)], ((5 * 100 + 11) << 16) | (5 * 100 + 10))
-        self.assertEqual(model.coefficient_word_address(2, 11), 0x4000 + 0x1000 + 44)
+        macros = model.TAPS // 4
+        self.assertEqual(set(macro for macro, _ in words), set(range(macros)))
+        self.assertEqual(len(words), macros * 2 * model.PHASES)
+        last = macros - 1
+        self.assertEqual(words[(last, 2 * 5 + 1)],
+                         ((5 * 100 + 4 * last + 3) << 16) | (5 * 100 + 4 * last + 2))
+        self.assertEqual(words[(0, 2 * 5)], ((5 * 100 + 1) << 16) | (5 * 100))
+        self.assertEqual(model.coefficient_word_address(last, 11), 0x4000 + 0x800 * last + 44)
         self.assertEqual(model.phase_taps(words, 77), table[77])
 
     def test_fractional_delay_direction(self):
@@ -226,12 +233,15 @@ class StreamTest(unittest.TestCase):
         self.assertLess(worst, 8.0)
 
     def test_leading_zeros(self):
+        # Integer delays 300 and 420 hold until the oldest tap reaches position 0
         case = make_cases.workload().build()
         up, down = case.expectation.outputs
-        self.assertEqual(set(up[:308]), {0})
-        self.assertNotEqual(up[308], 0)
-        self.assertEqual(set(down[:428]), {0})
-        self.assertNotEqual(down[428], 0)
+        first_up = 300 + model.TAPS // 2
+        first_down = 420 + model.TAPS // 2
+        self.assertEqual(set(up[:first_up]), {0})
+        self.assertNotEqual(up[first_up], 0)
+        self.assertEqual(set(down[:first_down]), {0})
+        self.assertNotEqual(down[first_down], 0)
 
     def test_continuation_is_seamless(self):
         case = make_cases.range_step().build()
@@ -267,12 +277,29 @@ class StreamTest(unittest.TestCase):
         case = make_cases.coef_live().build()
         up = case.expectation.outputs[0]
         alternatives = case.expectation.alternatives
-        for index in range(8):
+        phase_words = 2 * (model.TAPS // 4)
+        for index in range(phase_words):
             n = 600 + 32 * index
             self.assertNotIn((0, n), alternatives)
             self.assertIn((0, n + 1), alternatives)
             self.assertNotIn((0, n + model.COEF_SLACK + 1), alternatives)
+
+        # The word of an unselected phase comes last and changes nothing
+        unused = 600 + 32 * phase_words
+        self.assertEqual(max(n for n, _, _ in case.events), unused)
+        self.assertFalse([n for (_, n) in alternatives if n > unused])
         self.assertNotEqual(up[620], up[660])
+
+    def test_rings_cover_delay_and_staging(self):
+        # No interlock keeps a ring write behind the read of the same slot
+        for name, build in make_cases.CASES.items():
+            case = build().build()
+            ring_log2 = dict(case.setup)[model.RING_LOG2]
+            stream = model.StreamModel(case.setup, case.inputs, case.events, case.periods)
+            longest = max(model.range_point(segment, j).int_delay
+                          for load in stream.loads for segment in load.segments
+                          for j in range(case.periods))
+            self.assertGreater(1 << ring_log2, longest + 256 + 64, name)
 
     def test_commit_while_pending_is_refused(self):
         case = make_cases.segments()
