@@ -87,7 +87,7 @@
       "+test=dsp_down",
       "+test=capture",
       "+test=registers",
-      "+test=cases +cases=noise,range_step"
+      "+test=cases +cases=noise,range_step,long_jump,range_cross +watchdog_us=10000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -311,10 +311,11 @@ class RegisterFile:
 class StreamModel:
     """Expected output words of both legs for a case: SETUP, INPUT and EVENTS."""
 
-    def __init__(self, setup, inputs, events, periods, taps=TAPS):
+    def __init__(self, setup, inputs, events, periods, taps=TAPS, repeat_inputs=False):
         self.taps = taps
         self.periods = periods
         self.inputs = [list(inputs[0]), list(inputs[1])]
+        self.repeat_inputs = repeat_inputs
         self.loads = []
         self.coef_writes = []
         regs = RegisterFile(taps)
@@ -397,6 +398,8 @@ class StreamModel:
         return words
 
     def _sample(self, leg, position):
+        if self.repeat_inputs and position >= 0 and self.inputs[leg]:
+            return unpack_iq(self.inputs[leg][position % len(self.inputs[leg])])
         if 0 <= position < len(self.inputs[leg]):
             return unpack_iq(self.inputs[leg][position])
         return 0, 0
@@ -452,7 +455,8 @@ class StreamModel:
                             phases.add(point.phase)
         return phases
 
-    def expect(self):
+    def expect(self, first=0):
+        """Outputs from period `first` on; earlier periods are left at zero and not evaluated."""
         base_loads = [load.candidates[0] for load in self.loads]
         base_applies = [write.first for write in self.coef_writes]
         outputs = [[0] * self.periods for _ in range(2)]
@@ -465,7 +469,7 @@ class StreamModel:
                         alternatives.setdefault((leg, n), set()).add(value)
 
         for leg in range(2):
-            base = self.evaluate(leg, base_loads, base_applies)
+            base = self.evaluate(leg, base_loads, base_applies, first=first)
             for n, (word, _) in base.items():
                 outputs[leg][n] = word
             add_alternatives(leg, base)
@@ -475,12 +479,13 @@ class StreamModel:
                     periods = list(base_loads)
                     periods[index] = candidate
                     add_alternatives(leg, self.evaluate(leg, periods, base_applies,
-                                                        first=load.candidates[0]))
+                                                        first=max(first, load.candidates[0])))
 
             for index, write in enumerate(self.coef_writes):
                 applies = list(base_applies)
                 applies[index] = write.last + 1
-                add_alternatives(leg, self.evaluate(leg, base_loads, applies,
-                                                    first=write.first, last=write.last))
+                if write.last >= first:
+                    add_alternatives(leg, self.evaluate(leg, base_loads, applies,
+                                                        first=max(first, write.first), last=write.last))
 
         return Expectation(outputs=outputs, alternatives=alternatives)

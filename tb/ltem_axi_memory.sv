@@ -46,6 +46,7 @@ module ltem_axi_memory (
   bit interleave = 0;
   bit quiesce = 0;
   bit stall = 0;
+  bit hold_b = 0;
   bit flush_allowed = 0;
   bit flush_required = 0;
   bit forget_request = 0;
@@ -77,6 +78,7 @@ module ltem_axi_memory (
   int awaiting_count = 0;
   int writes_by_id [2] = '{0, 0};
   int reads_by_id [2] = '{0, 0};
+  int most_writes [2] = '{0, 0};
   bit write_seen [2] = '{0, 0};
   logic [39:0] next_write [2];
   int cycles_out_of_reset = 0;
@@ -235,6 +237,8 @@ module ltem_axi_memory (
     check_burst("write", awaddr, awlen);
     check_ring("write", awid, awaddr);
     writes_by_id[awid]++;
+    if (writes_by_id[awid] > most_writes[awid])
+      most_writes[awid] = writes_by_id[awid];
     if (writes_by_id[awid] > 4)
       report($sformatf("%0d write bursts of ID %0d outstanding", writes_by_id[awid], awid));
     burst.id = awid;
@@ -379,7 +383,7 @@ module ltem_axi_memory (
     ready_0 = b_queue_0.size() != 0 && b_queue_0[0].due <= cycle;
     ready_1 = b_queue_1.size() != 0 && b_queue_1[0].due <= cycle;
     next_bvalid = 0;
-    if (stall || !(ready_0 || ready_1))
+    if (stall || hold_b || !(ready_0 || ready_1))
       return;
     pick = ready_0 && ready_1 ? 1'($urandom_range(1)) : ready_1;
     response = pick ? b_queue_1[0] : b_queue_0[0];

@@ -292,6 +292,7 @@ module ltem_tb;
   int setup_at = 0;
   int input_count = 0;
   int input_at = 0;
+  bit input_repeat = 0;
   int event_count = 0;
   int events_at = 0;
   int expect_count = 0;
@@ -315,11 +316,18 @@ module ltem_tb;
     for (int i = 0; i < CASE_MAX; i++)
       case_words[i] = '0;
     $readmemh(path, case_words);
-    if (case_words[0] !== CASE_MAGIC || case_words[1] !== 32'd1) begin
-      fail($sformatf("%s is not a version 1 case file", path));
+    if (case_words[0] !== CASE_MAGIC || !(case_words[1] inside {32'd1, 32'd2})) begin
+      fail($sformatf("%s is not a version 1 or 2 case file", path));
       finish_run();
     end
+
+    // Version 2 gives the input mode next: 1 replays input k mod Ni after the first Ni samples
     at = 2;
+    input_repeat = 0;
+    if (case_words[1] == 32'd2) begin
+      input_repeat = case_words[2] == 32'd1;
+      at = 3;
+    end
     setup_count = int'(case_words[at]);
     setup_at = at + 1;
     at = section_end(at, setup_count, 2);
@@ -759,6 +767,8 @@ module ltem_tb;
     if (input_active && input_phase == 0) begin
       cnv_up_in_valid = 1;
       cnv_dn_in_valid = 1;
+      if (input_repeat && input_position == input_count)
+        input_position = 0;
       cnv_up_in_iq = input_position < input_count ? case_words[input_at + input_position] : 32'd0;
       cnv_dn_in_iq = input_position < input_count ? case_words[input_at + input_count + input_position] : 32'd0;
       input_position++;
@@ -1244,8 +1254,17 @@ module ltem_tb;
       fail("output cadence check lost during the AXI errors");
   endtask
 
+  // A zero alternative marks a window refill after a jump, which sets underrun
+  function automatic bit refill_possible();
+    for (int i = 0; i < alt_count; i++)
+      if (case_words[alt_at + 3 * i + 2] == 32'd0)
+        return 1;
+    return 0;
+  endfunction
+
   // Cases named in +cases=A,B,... played one after another, each from a stopped stream
   task automatic test_cases();
+    logic [31:0] events;
     string list;
     string name;
     int start;
@@ -1263,7 +1282,10 @@ module ltem_tb;
           stop_stream();
         start_case(name, 1);
         finish_case();
-        check_events_clear(EVENT_OVERFLOW | EVENT_UNDERRUN | EVENT_WRITE_ERROR | EVENT_READ_ERROR, name);
+        events = EVENT_OVERFLOW | EVENT_WRITE_ERROR | EVENT_READ_ERROR;
+        if (!refill_possible())
+          events |= EVENT_UNDERRUN;
+        check_events_clear(events, name);
         ahb_write(REG_EVENTS, 32'hFF);
       end
     end
@@ -1325,7 +1347,18 @@ module ltem_tb;
     reset_all();
     start_case("workload", 1);
     delay = delay_estimate();
-    stall_period = expect_first + 100;
+
+    // Write responses held back while AW and W go on, so each leg reaches its limit of outstanding bursts
+    wait_for_period(expect_first + 100, "write response hold");
+    u_memory.most_writes = '{0, 0};
+    u_memory.hold_b = 1;
+    wait_ns(12000.0);
+    u_memory.hold_b = 0;
+    if (u_memory.most_writes[0] != 4 || u_memory.most_writes[1] != 4)
+      fail($sformatf("write responses held: %0d and %0d write bursts outstanding, expected the limit of 4",
+                     u_memory.most_writes[0], u_memory.most_writes[1]));
+    $display("write responses held for 12 us at period %0d, four bursts outstanding on each leg", expect_first + 100);
+    stall_period = up_period + 100;
     wait_for_period(stall_period, "stall start");
     skip_from = up_period;
     skip_to = expect_first + expect_count;
@@ -1420,6 +1453,76 @@ module ltem_tb;
     ahb_expect_error(REG_SEG_COMMIT, 1, 32'd1, SIZE_WORD);
     ahb_expect_error(REG_SEGMENT, 1, 32'd1, SIZE_WORD);
     ahb_check(REG_SEGMENT, 32'd0, '1);
+    stopped_coefficient_writes();
+  endtask
+
+  // Coefficient writes cut by a clk_dsp stop at each point of their handshake, then register accesses before
+  // clk_dsp returns. A write that timed out may still be carried out afterwards, but only to its own word.
+  task automatic stopped_coefficient_writes();
+    logic [15:0] later [$];
+    logic [15:0] watched [$];
+    logic [31:0] values [$];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int carried;
+
+    // Every word in any macro at the word address of the write or of a later access
+    later = '{COEF_LAST_WORD, REG_STATUS, REG_RING_LOG2, REG_NOISE_SHAPE, REG_SEGMENT + 16'h0054, REG_ID};
+    for (int macro = 0; macro < COEF_MACROS; macro++)
+      foreach (later[i])
+        if (!(REG_COEF + 16'(macro * 'h800) + {5'd0, later[i][10:0]} inside {watched}))
+          watched.push_back(REG_COEF + 16'(macro * 'h800) + {5'd0, later[i][10:0]});
+    carried = 0;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      // Known words
+      values.delete();
+      foreach (watched[i]) begin
+        values.push_back($urandom);
+        ahb_write(watched[i], values[i]);
+      end
+      ahb_read(COEF_LAST_WORD, old_word);
+      new_word = ~old_word;
+
+      // Write, stopped part way
+      fork
+        ahb_transfer(COEF_LAST_WORD, 1, new_word, SIZE_WORD, 0, data, error, completed);
+        begin
+          wait (ahb_data_phase);
+          #(real'(attempt) * 4.0 + real'($urandom_range(4000)) / 1000.0);
+          dsp_clock_running = 0;
+        end
+      join
+      if (!completed)
+        fail("coefficient write with clk_dsp stopping gave no response");
+
+      // Register accesses, then clk_dsp back
+      ahb_check(REG_STATUS, 32'h2, 32'hF);
+      ahb_write(REG_RING_LOG2, 32'd9 + 32'(attempt % 20));
+      ahb_check(REG_RING_LOG2, 32'd9 + 32'(attempt % 20), '1);
+      ahb_write(REG_NOISE_SHAPE, 32'(attempt % 16));
+      ahb_read(REG_SEGMENT + 16'h0054, data);
+      ahb_check(REG_ID, ID_VALUE, '1);
+      wait_ns(200.0);
+      dsp_clock_running = 1;
+      wait_ns(1000.0);
+
+      // Only the intended word may have changed
+      ahb_read(COEF_LAST_WORD, data);
+      if (data !== new_word && (data !== old_word || !error))
+        fail($sformatf("coefficient write %0d (error %b) cut by a clk_dsp stop left %h, wrote %h over %h", attempt,
+                       error, data, new_word, old_word));
+      if (error && data === new_word)
+        carried++;
+      foreach (watched[i])
+        if (watched[i] != COEF_LAST_WORD)
+          ahb_check(watched[i], values[i], '1);
+    end
+    $display("%0d of 40 coefficient writes timed out and were carried out after clk_dsp returned", carried);
+    if (carried == 0)
+      fail("no timed-out coefficient write was carried out after clk_dsp returned");
   endtask
 
   // Capture: the clk_dsp logic must advance exactly two cycles per trigger. We see the 8-cycle schedule through the
@@ -1452,8 +1555,9 @@ module ltem_tb;
     end
   endtask
 
-  // One trigger at a random phase, and the valid pattern seen at every clk_dsp cycle until the next
-  task automatic trigger_and_observe(output int samples[$]);
+  // One trigger at a random phase, and the valid pattern seen at every clk_dsp cycle until the next. A trigger
+  // held high for several test_clk cycles is still one trigger.
+  task automatic trigger_and_observe(int hold, output int samples[$]);
     int gap;
     samples.delete();
     @(posedge test_clk);
@@ -1461,16 +1565,18 @@ module ltem_tb;
     scan_trigger = 1;
     fork
       begin
-        @(posedge test_clk);
+        repeat (hold) @(posedge test_clk);
         #(DRIVE_DELAY);
         scan_trigger = 0;
       end
     join_none
-    gap = 20 + $urandom_range(12);
+    gap = 20 + 4 * hold + $urandom_range(12);
     repeat (gap) begin
       @(negedge clk_dsp);
       samples.push_back(int'({cnv_dn_out_valid === 1'b1, cnv_up_out_valid === 1'b1}));
     end
+    if (scan_trigger)
+      @(negedge scan_trigger);
   endtask
 
   task automatic capture_triggers(int count, string phase);
@@ -1485,7 +1591,7 @@ module ltem_tb;
     position = 0;
     pulses = 0;
     for (int trigger = 0; trigger < count; trigger++) begin
-      trigger_and_observe(samples);
+      trigger_and_observe(trigger % 3 == 2 ? 2 + $urandom_range(4) : 1, samples);
       collapse(samples, runs, lengths);
       if (runs.size() > 3) begin
         fail($sformatf("%s trigger %0d: more than two schedule steps seen", phase, trigger));
@@ -1756,6 +1862,7 @@ module ltem_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", dsp_period));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($urandom(seed));
     $display("test %s, clk_dsp period %0.3f ns, seed %0d", test_name, dsp_period, seed);
     start_clocks();
