@@ -46,9 +46,9 @@ set_input_delay {*}$outside -min 0.0 $axi_inputs
 set_output_delay {*}$outside -max 6.0 $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
 
-# AHB-Lite slave and scan ports on test_clk
-set test_inputs [concat [get_ports s_ahb_* -filter "direction == input"] [get_ports {hresetn scan_in*}]]
-set test_outputs [concat [get_ports s_ahb_* -filter "direction == output"] [get_ports {irq scan_out*}]]
+# AHB-Lite slave on test_clk
+set test_inputs [concat [get_ports s_ahb_* -filter "direction == input"] [get_ports hresetn]]
+set test_outputs [concat [get_ports s_ahb_* -filter "direction == output"] [get_ports irq]]
 set outside [at_mean_arrival test_clk]
 set_input_delay {*}$outside -max 20.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
@@ -68,10 +68,13 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_mem_n}]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_trigger]
 set_false_path -hold -from [get_ports scan_trigger]
 
-# Scan outputs
-# A chain that ends in a fast tree shows a captured value on scan_out, which the tester reads only after shifting
-# resumes on test_clk.
-set_false_path -from [get_clocks {clk_dsp clk_mem}] -to [get_ports scan_out*]
+# Scan chain ports
+# Capture holds scan_en low, so no register samples scan_in, and the tester reads the captured value on scan_out
+# only after shifting resumes on test_clk. Their 20 ns budget is timed in shift. Here they are bounded like the
+# other asynchronous ports, to one clk_dsp period from the pin or the launching clock pin, and hold is not checked.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 12.5 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Crossings between clk_dsp, clk_mem and test_clk
 # Each such path ends at a two-flop synchronizer, carries data that a synchronized request or acknowledge holds

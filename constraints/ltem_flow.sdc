@@ -87,8 +87,10 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 20.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
-# The scan ports act only while test_clk clocks the trees. scan_mode is static, scan_en changes while the fast
-# gates are shut, and scan_in and scan_out move only in shift, so their paths against the other clocks are false.
+# The scan ports carry data only while test_clk clocks the trees. scan_mode is static and scan_en changes while the
+# fast gates are shut. No register samples scan_in unless scan_en is high, and the tester reads scan_out only in
+# shift, although it follows the last register of its chain in every mode. Their paths against the other clocks
+# are false here, and the functional mode's own constraints bound them like asynchronous ports.
 set_false_path -from $scan_inputs -to [get_clocks {clk_dsp clk_mem hclk}]
 set_false_path -from [get_clocks {clk_dsp clk_mem hclk}] -to $scan_outputs
 

@@ -68,9 +68,14 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_mem_n}]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_trigger]
 set_false_path -hold -from [get_ports scan_trigger]
 
-# Scan outputs
-# In functional mode scan_out shows the last register of each chain, which the tester reads only in shift.
-set_false_path -to [get_ports scan_out*]
+# Scan chain ports
+# With test_clk stopped and scan_en low, no register samples scan_in, and the tester does not read scan_out, which
+# follows the last register of its chain on that register's own clock. Their 20 ns budget is timed against test_clk
+# in shift. Here they are bounded like the other asynchronous ports, to one clk_dsp period from the pin or the
+# launching clock pin, and hold is not checked.
+set_max_delay 12.5 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 12.5 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Crossings between clk_dsp, clk_mem and hclk
 # Each such path ends at a two-flop synchronizer, carries data that a synchronized request or acknowledge holds
