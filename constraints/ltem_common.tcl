@@ -5,9 +5,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Slew limit
-# The SRAM macros' address and mask pins carry a 0.04 ns limit that no cell can meet. Sign-off holds them to this
-# limit instead, which is the one the macros' Liberty gives their other inputs.
-set_max_transition 0.5 [current_design]
+# Every net is held to 1.0 ns, below the 1.5 ns range of the cell tables at the slow corner. The SRAM macros'
+# address and mask pins carry a 0.04 ns limit that no cell can meet, so sign-off holds them to this one, and the
+# flow repairs them to the 0.5 ns default of the macros' own Liberty.
+set_max_transition 1.0 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -11,9 +11,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Slew limit
-# The SRAM macros' address and mask pins carry a 0.04 ns limit that no cell can meet. They are held to this limit
-# instead, which is the one the macros' Liberty gives their other inputs.
-set_max_transition 0.5 [current_design]
+# Every net is held to 1.0 ns, as in sign-off. The run-time copy of the SRAM Liberty drops the 0.04 ns limit of the
+# address and mask pins, so the flow repairs them to the macros' 0.5 ns library default.
+set_max_transition 1.0 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -49,8 +49,10 @@ at 8 taps, and planned means that the run is not yet made.
      - Pin faces taken from the LEF into the floorplan. Coefficient macros use
        port 0 alone (bottom face and lower west side), and staging macros get
        both faces and their east side.
-     - floorplan check in CI; global route with no overflow at the macro gaps
-     - planned
+     - floorplan check (``scripts/check_floorplan.tcl``: orientations, rows,
+       gaps, pin sides) on the six-macro placement run of commit 6f7de82;
+       global route with no overflow at the macro gaps
+     - floorplan check passes, global route planned
    * - R4
      - high
      - A coefficient write while rst_dsp_n is held or clk_dsp is stopped is
@@ -105,24 +107,26 @@ at 8 taps, and planned means that the run is not yet made.
      - A core sized from the first synthesis at 45% is about 1,940 um wide,
        leaving 94 um beside a 1,846 um macro row for four side-pin
        clearances, and scan then lifts utilization to 47 to 49%.
-     - The outline is sized from the scan-inserted area with 60 um between
-       macros. A narrower core means a redesigned floorplan, not a changed
-       target. At 8 taps each row holds one coefficient macro and one staging
-       macro (1,163 um), so the row no longer sets the width.
-     - floorplan check in CI (utilization, gaps, pin sides); first placement
-       run record
-     - planned
+     - The outline is sized from the scan-inserted area with 60 um beside a
+       coefficient macro and 40 um between staging macros. A narrower core means a redesigned floorplan, not a changed
+       target. At 8 taps each row holds one coefficient macro and both staging
+       macros of its leg, which need 1,810.26 um with their gaps in a core of
+       1,823.44 um.
+     - floorplan check (``scripts/check_floorplan.tcl``: utilization 44.9%,
+       gaps, pin sides) on the six-macro placement run of commit 6f7de82
+     - floorplan check passes
    * - R10
      - high
      - The middle band of 550 x 1,950 um less two staging macros offers about
        0.69 mm2 for about 0.47 mm2 of logic, 68% before the tree and 75 to 78%
        after repair. With this flow 68% has routed clean and 74% has not.
      - Every region is budgeted from the scan-inserted count at no more than
-       about 60% placed density, and a deeper south channel takes units whose
-       outputs are nearest the west pins.
-     - regional density in the placement run record; global route with no
-       overflow
-     - planned
+       about 60% placed density. At 8 taps both staging macros of a leg sit in
+       its row, so the band (486 um high) holds no macro.
+     - floorplan check (``scripts/check_floorplan.tcl``: band 57.9%, south
+       channel 38.8%) on the six-macro placement run of commit 6f7de82; global
+       route with no overflow
+     - floorplan check passes, global route planned
    * - R11
      - high
      - At the slow corner the clk_dsp pin route (0.5 ns), the controller (1.0

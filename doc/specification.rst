@@ -751,64 +751,124 @@ Outline and regions
 
 The outline is a 5:4 rectangle. It is sized at 45% starting utilization, where
 utilization is the standard-cell area entering placement (scan flops, clock
-gates and tap cells included) over the core area less the macro footprints::
+gates and tap cells included) over the core area less the macro footprints.
+Tap cells are inserted after the outline is set, one 0.46 um cell every 28 um
+of row, so their share of the free area (1.6%) is taken off the target::
 
-   core area = macro area + cell area / 0.45
-   width     = sqrt(1.25 * core area),  height = 0.8 * width
+   core area = macro area + cell area / (0.45 - 0.016)
+   die       = core + at least 15 um on every side, width = 1.25 * height
 
 Scan adds 11 to 13% of cell area, so the cell area is taken from the
 scan-inserted netlist, never from the first synthesis.
 
-We place two macro rows with a datapath band between them. Each row holds one
-coefficient macro and one read staging macro:
+We place two macro rows with a datapath band between them. Each row holds half
+of the coefficient macros at its west end, then its leg's write staging macro
+and read staging macro. Every macro faces the band with the port that the band
+logic uses:
 
 .. table:: Regions
 
-   ===========================  ===========================================================
-   Region                       Contents
-   ===========================  ===========================================================
-   North row                    u_coef_ram[0] unmirrored, flush with the north edge, port 0
-                                facing the band. u_up_read_ram at the east end, mirrored
-                                so dout1 faces the band, 60 um below the edge for its port
-                                0 and address pins.
-   Middle band, about 600 um    Converter registers in the west. Uplink lane above and
-                                downlink lane below, each window and interpolator between
-                                the coefficient faces. u_up_write_ram and u_dn_write_ram,
-                                the AXI4 master and staging control in the east.
-   South row                    u_coef_ram[1] mirrored so port 0 faces the band.
-                                u_dn_read_ram at the east end, unmirrored.
-   South channel, about 150 um  Register file, reset synchronizers, controllers' test
-                                logic, AHB-Lite, reset and test pins. Range models, noise
-                                sources or CORDICs move here when the band needs room.
-   ===========================  ===========================================================
+   ==============================  ===========================================================
+   Region                          Contents
+   ==============================  ===========================================================
+   North row                       u_coef_ram[0] unmirrored, flush with the north edge and one
+                                   strap pitch (27.6 um) in from the west edge, port 0 facing
+                                   the band. u_up_write_ram and u_up_read_ram mirrored so that
+                                   dout1 faces the band, their tops at least 60 um below the
+                                   north edge to leave their port 0 pins a channel.
+   Middle band, about 486 um       The datapath, with the converter registers in the west and
+                                   the uplink and downlink lanes between the coefficient
+                                   faces. The AXI4 master in the east, and the register file.
+   South row                       u_coef_ram[1] mirrored so that port 0 faces the band.
+                                   u_dn_write_ram and u_dn_read_ram unmirrored, dout1 facing
+                                   the band.
+   South channel, at least 80 um   Port 0 wiring of the south staging macros and the south
+                                   pins. The placer puts the reset synchronizers, the clock
+                                   controllers and part of the register file here.
+   ==============================  ===========================================================
 
-A row is 1,163 um of macros plus a 60 um gap for the side pins between them,
-well short of any core width that the 45% target gives, so the outline is set
-by the utilization target alone.
+A coefficient macro needs 60 um beside it for its side pins. The two staging
+macros of a row face each other with clk_mem pins only (the port 1 address of
+the write macro and port 0 of the read macro), so 40 um is enough between them.
+That gap holds 86 met2 and 43 met4 tracks. The read macro's port 1 side pins
+need another 40 um at the east edge. Left edges sit on the 27.6 um met4 strap
+grid, so every macro sees the straps alike, and each left edge is rounded up to
+that grid. A row is laid out across the core as follows:
+
+.. table:: Macro row across the core
+
+   ==========================  ==========  ========
+   Part                        Width (um)  Least
+   ==========================  ==========  ========
+   West edge                   27.60       27.60
+   Coefficient macro           683.10
+   Gap                         62.10       60
+   Write staging macro         479.78
+   Gap                         44.62       40
+   Read staging macro          479.78
+   East edge                   46.46       40
+   Core width                  1,823.44    1,810.26
+   ==========================  ==========  ========
+
+Note that the row takes almost the whole core width, so a larger tap count
+needs a new row plan.
+
+From the south, the core height of 1,449.76 um is made up of the channel
+(83.78 um up to the staging macros), the south row (418.20 um up to the top of
+its coefficient macro), the band (485.70 um) and the north row (462.06 um from
+the bottom of its staging macros). The north coefficient macro stands 2.48 um
+below the core edge and the north staging macros 64.58 um. Top edges sit
+0.8 um above a multiple of 6.9 um. Rows beside macros are at least 14 um tall
+or left empty, and soft blockages keep logic out of the gaps between the
+macros of a row. The unused port 1 pins of the coefficient macros are tied
+off, so the north row keeps a routing margin to the die edge.
+
+The block pins are placed by interface:
+
+.. table:: Pin placement
+
+   ======  =====  ===============================================  ==============================
+   Edge    Layer  Ports, in order                                  Span
+   ======  =====  ===============================================  ==============================
+   West    met3   cnv_up_*, clk_dsp, cnv_dn_*, north to south      between the coefficient macros
+   East    met3   AR and R, clk_mem, AW, W and B, north to south   between the read staging macros
+   South   met2   rst_dsp_n, scan_*, test_clk, hclk, hresetn,      whole edge
+                  s_ahb_*, irq, rst_mem_n, west to east
+   ======  =====  ===============================================  ==============================
+
+Region budget
+-------------
 
 Every region is budgeted from the scan-inserted count at no more than about
-60% placed density before the clock tree. The table gives the method, and the
-values are recorded in the placement run record.
+60% placed density before the clock tree. Placed density is the cell area in a
+region over the region's area less the macro footprints. The figures below
+come from the placement run in ``build/flow8``, made on commit 6f7de82 with
+the six-macro version of the macro placement script (``flow/macro_place.tcl``).
+The densities are those printed by the
+floorplan check (``scripts/check_floorplan.tcl``) for that run.
 
-.. table:: Area and region budget
+.. table:: Area and region budget, placement run
 
-   ==================================  =======================================================
-   Figure                              Method
-   ==================================  =======================================================
-   Cell area                           scan-inserted netlist, scan flops, clock gates and tap
-                                       cells included
-   Core area                           macro area + cell area / 0.45
-   Core width and height               5:4 outline from the core area
-   Band and channel areas              region outline less macro footprints and blockages
-   Cell area per region                cells of the units assigned to the region
-   Placed density per region           cell area per region over the region's area, at most
-                                       about 60%
-   ==================================  =======================================================
+   ===========================================  ==============================================
+   Figure                                       Value
+   ===========================================  ==============================================
+   Scan-inserted cell area, without taps        568,572 um2
+   Macro area                                   1,331,927 um2
+   Core area from the formula                   2,643,296 um2
+   Core, rounded to whole rows and sites        1,823.44 x 1,449.76 um (2,643,550 um2)
+   Die                                          1,854.00 x 1,483.20 um
+   Utilization entering placement, taps in      44.9% (588,981 um2 of cells)
+   Band, y 518.3 to 1,004.0 um, no macro        1,823.44 x 485.70 um (0.886 mm2)
+   Band placed density                          57.9% (about 512,700 um2)
+   South channel, below y 100.1 um              1,823.44 x 83.78 um (0.153 mm2)
+   South channel placed density                 38.8% (about 59,300 um2)
+   Placed cells in the rows, beside the macros  62,479 um2
+   Placed cells in all, after resizing          634,490 um2 (48.4% of the free core)
+   ===========================================  ==============================================
 
-Macro edges sit on the power grid's pitch. Rows beside macros are at least
-14 um tall or left empty, and soft blockages keep logic out of the gaps
-between macros. The unused port 1 pins of the coefficient macros are tied off,
-so the north row keeps a routing margin to the die edge.
+The band is the tightest region, with 2.1 points left under the budget, and
+hold repair and the clock tree will add to it. The channel, at 38.8%, has
+room for units that the band must give up.
 
 Power grid
 ----------

@@ -83,17 +83,7 @@ check utilization {
             $utilization $cell_area $core_area $macro_area]
 }
 
-# Macro rows and orientations, with each macro's used port facing the band
-set macro_rows {
-    {u_coef_ram[0]}  north R0
-    {u_coef_ram[1]}  north R0
-    {u_coef_ram[2]}  south MX
-    {u_coef_ram[3]}  south MX
-    u_up_read_ram    north MX
-    u_dn_read_ram    south R0
-    u_up_write_ram   band  R0
-    u_dn_write_ram   band  R0
-}
+# Macros by role, the coefficient macros by index
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -108,10 +98,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Rows and orientations, with each macro's used port facing the band. The first half of
+# the coefficient macros goes in the north row and the rest in the south row.
+set coefficient_count [llength [lsearch -all [dict keys $macros] u_coef_ram*]]
+set macro_rows {}
+for {set index 0} {$index < $coefficient_count} {incr index} {
+    if {2 * $index < $coefficient_count} {
+        lappend macro_rows "u_coef_ram\[$index\]" north R0
+    } else {
+        lappend macro_rows "u_coef_ram\[$index\]" south MX
+    }
+}
+lappend macro_rows u_up_write_ram north MX u_up_read_ram north MX u_dn_write_ram south R0 u_dn_read_ram south R0
+
 check macro_set {
     set expected [lsort [lmap {role row orientation} $macro_rows {set role}]]
     set found [lsort [dict keys $macros]]
-    list [expr {$expected eq $found}] "[llength $found] macros: [join $found {, }]"
+    list [expr {$coefficient_count >= 2 && $coefficient_count % 2 == 0 && $expected eq $found}] \
+        "[llength $found] macros, $coefficient_count for coefficients (even, at least 2): [join $found {, }]"
 }
 
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -133,39 +137,58 @@ foreach {role row orientation} $macro_rows {
     }
 }
 
-# Row positions: the north coefficient row flush with the core's north edge within one
-# 6.9 um step, the north read staging macro 60 um below that edge, and the south channel
+# Row positions: the north coefficient macros flush with the core's north edge within one
+# 6.9 um step, the north staging macros 60 um below it for their port 0 pins, and the
+# south channel
 proc top_gap {role} {
     return [um [expr {[$::core yMax] - [[[dict get $::macros $role] getBBox] yMax]}]]
 }
 
 check rows {
-    set flush [expr {max([top_gap {u_coef_ram[0]}], [top_gap {u_coef_ram[1]}])}]
-    set read_drop [top_gap u_up_read_ram]
+    set north_coefficients [lmap {role row orientation} $macro_rows {
+        expr {[string match u_coef* $role] && $row eq "north" ? $role : [continue]}
+    }]
+    set flush [tcl::mathfunc::max {*}[lmap role $north_coefficients {top_gap $role}]]
+    set staging_drop [expr {min([top_gap u_up_write_ram], [top_gap u_up_read_ram])}]
     set south_bottom [tcl::mathfunc::min {*}[lmap inst [dict get $rows south] {[$inst getBBox] yMin}]]
     set channel [um [expr {$south_bottom - [$core yMin]}]]
-    list [expr {$flush < 6.9 && $read_drop >= 60.0 && $channel >= 150.0}] \
-        [format "north coefficient row %.2f um below the core edge (under 6.9), u_up_read_ram %.2f (at least 60),\
-            south channel %.2f um (at least 150)" $flush $read_drop $channel]
+    list [expr {$flush < 6.9 && $staging_drop >= 60.0 && $channel >= 80.0}] \
+        [format "north coefficient row %.2f um below the core edge (under 6.9), north staging macros %.2f\
+            (at least 60), south channel %.2f um (at least 80)" $flush $staging_drop $channel]
 }
 
-# Keep-outs
+# Keep-outs: 60 um beside a coefficient macro, 40 um between two staging macros, whose
+# facing sides carry clk_mem pins only, and 40 um at the east edge for the last macro's
+# port 1 pins. The first macro stands at least one strap pitch in from the west edge.
+proc macro_gap {a b} {
+    set boxa [$a getBBox]
+    set boxb [$b getBBox]
+    return [um [expr {max([$boxb xMin] - [$boxa xMax], [$boxa xMin] - [$boxb xMax],
+        [$boxb yMin] - [$boxa yMax], [$boxa yMin] - [$boxb yMax])}]]
+}
+
 check macro_spacing {
-    set closest ""
-    set instances [dict values $macros]
-    foreach a $instances {
-        foreach b [lrange $instances [lsearch $instances $a]+1 end] {
-            set boxa [$a getBBox]
-            set boxb [$b getBBox]
-            set gap [um [expr {max([$boxb xMin] - [$boxa xMax], [$boxa xMin] - [$boxb xMax],
-                [$boxb yMin] - [$boxa yMax], [$boxa yMin] - [$boxb yMax])}]]
-            if {$closest eq "" || $gap < $closest} {
-                set closest $gap
-                set pair "[plain_name $a] and [plain_name $b]"
+    set closest {}
+    set roles [dict keys $macros]
+    foreach first $roles {
+        foreach second [lrange $roles [lsearch -exact $roles $first]+1 end] {
+            set kind [expr {[string match *u_coef* "$first $second"] ? "coefficient" : "staging"}]
+            set gap [macro_gap [dict get $macros $first] [dict get $macros $second]]
+            if {![dict exists $closest $kind] || $gap < [lindex [dict get $closest $kind] 0]} {
+                dict set closest $kind [list $gap "$first and $second"]
             }
         }
     }
-    list [expr {$closest >= 60.0}] [format "closest %.2f um (at least 60), %s" $closest $pair]
+    lassign [dict get $closest coefficient] beside_coefficient coefficient_pair
+    lassign [dict get $closest staging] between_staging staging_pair
+    set boxes [lmap inst [dict values $macros] {$inst getBBox}]
+    set west [um [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - [$core xMin]}]]
+    set east [um [expr {[$core xMax] - [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]}]]
+    set pitch [setting LTEM_MET4_PITCH]
+    list [expr {$beside_coefficient >= 60.0 && $between_staging >= 40.0 && $east >= 40.0 && $west >= $pitch - 0.005}] \
+        [format "%.2f um beside a coefficient macro (at least 60, %s), %.2f um between staging macros\
+            (at least 40, %s), east edge %.2f um (at least 40), west edge %.2f um (at least %.2f)" \
+            $beside_coefficient $coefficient_pair $between_staging $staging_pair $east $west $pitch]
 }
 
 check macros_in_core {
@@ -188,11 +211,12 @@ check channel_blockages {
     foreach {role inst} $macros {
         set box [$inst getBBox]
         set neighbour ""
-        foreach other [dict values $macros] {
+        dict for {other_role other} $macros {
             set other_box [$other getBBox]
             if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
                 && ($neighbour eq "" || [$other_box xMin] < [[$neighbour getBBox] xMin])} {
                 set neighbour $other
+                set neighbour_role $other_role
             }
         }
         if {$neighbour eq ""} {
@@ -213,7 +237,7 @@ check channel_blockages {
             }
         }
         if {!$covered} {
-            lappend open "$role-[plain_name $neighbour]"
+            lappend open "$role and $neighbour_role"
         }
     }
     list [expr {$channels > 0 && [llength $open] == 0}] \
@@ -297,6 +321,7 @@ set sides {
 set lowest [[$tech findLayer met2] getRoutingLevel]
 set highest [[$tech findLayer met4] getRoutingLevel]
 set pin_side {}
+set pin_span {}
 set bad_layers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -304,8 +329,12 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     set edges {}
+    set low [$die yMax]
+    set high [$die yMin]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
             if {[$box xMin] <= [$die xMin]} { lappend edges west }
             if {[$box xMax] >= [$die xMax]} { lappend edges east }
             if {[$box yMin] <= [$die yMin]} { lappend edges south }
@@ -317,25 +346,48 @@ foreach bterm [$block getBTerms] {
         }
     }
     dict set pin_side $name [lsort -unique $edges]
+    dict set pin_span $name [list $low $high]
+}
+
+# West and east pins lie between the rows, beside the gap that the macros nearest that
+# edge leave
+proc edge_macro {row side} {
+    set nearest ""
+    foreach inst [dict get $::rows $row] {
+        set box [$inst getBBox]
+        if {$nearest eq "" || ($side eq "west" ? [$box xMin] < [$nearest xMin] : [$box xMax] > [$nearest xMax])} {
+            set nearest $box
+        }
+    }
+    return $nearest
 }
 
 foreach {side patterns} $sides {
     check "pins $side" {
+        set bottom [$die yMin]
+        set top [$die yMax]
+        set span ""
+        if {$side ne "south"} {
+            set bottom [[edge_macro south $side] yMax]
+            set top [[edge_macro north $side] yMin]
+            set span [format " between y %.1f and %.1f um" [um $bottom] [um $top]]
+        }
         set count 0
         set wrong {}
         dict for {name edges} $pin_side {
             foreach pattern $patterns {
                 if {[string match $pattern $name]} {
                     incr count
-                    if {$edges ne $side} {
-                        lappend wrong "$name ([join $edges /])"
+                    lassign [dict get $pin_span $name] low high
+                    if {$edges ne $side || $low < $bottom || $high > $top} {
+                        lappend wrong [format "%s (%s, y %.1f um)" $name [join $edges /] [um $low]]
                     }
                     break
                 }
             }
         }
         list [expr {$count > 0 && [llength $wrong] == 0}] \
-            "[expr {$count - [llength $wrong]}] of $count on the $side edge [join [lrange $wrong 0 4] {, }]"
+            "[expr {$count - [llength $wrong]}] of $count on the $side edge$span [join [lrange $wrong 0 4] {, }]"
     }
 }
 

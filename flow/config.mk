@@ -1,0 +1,75 @@
+# OpenROAD-flow-scripts configuration of the flat block ltem
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = ltem
+export DESIGN_NICKNAME = ltem
+
+LTEM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+LTEM_FLOW := $(LTEM_ROOT)/flow
+LTEM_OUT ?= $(LTEM_ROOT)/build/flow
+export LTEM_FLOW LTEM_OUT
+
+# Sources and the flow constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(LTEM_ROOT)/rtl/*.sv))
+export SDC_FILE = $(LTEM_ROOT)/constraints/ltem_flow.sdc
+export LTEM_SDC = $(SDC_FILE)
+
+# SRAM views: run-time copies from flow/macro_views.py, GDS as shipped
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(LTEM_OUT)/views/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(LTEM_OUT)/views/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+# Timing corners; the macros have a typical view only, used at both
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+export NUM_CORES = 8
+export OR_SEED = 1
+
+# The scan_mode clock muxes sit ahead of the port delays' reference pins, where the
+# stock metrics' report_checks -from does not end
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(LTEM_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_REPEATABLE_BUILD = 1
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+
+# Below four registers the enable muxes cost less area than a gate
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+export LTEM_UTILIZATION = 0.45
+export PRE_FLOORPLAN_TCL = $(LTEM_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(LTEM_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(LTEM_FLOW)/tapcell.tcl
+export PDN_TCL = $(LTEM_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+export LTEM_MET4_PITCH = 27.6
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(LTEM_FLOW)/clock_roots.tcl
+export POST_GLOBAL_PLACE_TCL = $(LTEM_FLOW)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(LTEM_FLOW)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(LTEM_FLOW)/place_report.tcl
+
+# Clock tree
+# The tree builder pads the branches to macros and clock gates with delay buffers to match
+# the register branches, which added 3.3 ns to the clk_dsp insertion in the trial tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LTEM_FLOW)/tie_padding.tcl
+export POST_CTS_TCL = $(LTEM_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.05
