@@ -31,8 +31,9 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(abspath $(FLOW_OUT))/reports \
 	OBJECTS_DIR=$(abspath $(FLOW_OUT))/objects
 
-SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl constraints/ltem_flow.sdc flow/macro_views.py
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pins.tcl \
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl constraints/ltem_flow.sdc flow/macro_views.py \
+	flow/scan_insert.tcl flow/scan_replace.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl \
 	flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
 	flow/place_report.tcl
@@ -68,6 +69,8 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	SCAN_DB=$(FLOW_RESULTS)/1_synth.odb TIELO_CELL_AND_PORT="sky130_fd_sc_hd__conb_1 LO" \
+		openroad -exit -no_init -no_splash flow/scan_insert.tcl
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan

@@ -96,5 +96,10 @@ set_false_path -hold -from [get_clocks test_clk] -to [get_clocks clk_mem]
 # Gray pointers of the staging buffers
 # The first synchronizer stages get 3.0 ns from the launching clock pin, as in functional mode, so a pointer's bits
 # reach them within 3.6 ns of one another.
-set gray_first_stages [get_pins {u_*_write_stage.u_*_sync.meta*/D u_*_read_stage.u_*_sync.meta*/D}]
+# The patterns avoid literal dots, which a netlist read from Verilog escapes, and the count stops a run
+# whose patterns match nothing, since a bound with an empty -to would cover every path of the clocks.
+set gray_first_stages [get_pins {u_*_write_stage*_sync*meta*/D u_*_read_stage*_sync*meta*/D}]
+if {[llength $gray_first_stages] != 80} {
+    error "Gray pointers: [llength $gray_first_stages] first-stage pins found, 80 expected"
+}
 set_max_delay 3.0 -ignore_clock_latency -from [get_clocks {clk_dsp clk_mem}] -to $gray_first_stages

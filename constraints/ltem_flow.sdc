@@ -126,5 +126,10 @@ foreach launch $clocks {
 # Gray pointers of the staging buffers
 # The first synchronizer stages get 3.0 ns from the launching clock pin. With the 0.6 ns skew allowed between the
 # launching registers, a pointer's bits reach them within 3.6 ns of one another, inside the 4 ns spread limit.
-set gray_first_stages [get_pins {u_*_write_stage.u_*_sync.meta*/D u_*_read_stage.u_*_sync.meta*/D}]
+# The patterns avoid literal dots, which a netlist read from Verilog escapes, and the count stops a run
+# whose patterns match nothing, since a bound with an empty -to would cover every path of the clocks.
+set gray_first_stages [get_pins {u_*_write_stage*_sync*meta*/D u_*_read_stage*_sync*meta*/D}]
+if {[llength $gray_first_stages] != 80} {
+    error "Gray pointers: [llength $gray_first_stages] first-stage pins found, 80 expected"
+}
 set_max_delay 3.0 -ignore_clock_latency -from [get_clocks {clk_dsp clk_mem}] -to $gray_first_stages

@@ -28,8 +28,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # The tester keeps scan_trigger low during shift, so the pulse window stays shut and the fast gates pass no edge.
 # The timer can't follow that through the pulse counter, so the fast clocks are stopped at the gate outputs.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_dsp] [get_pins u_occ_dsp.u_fast_gate.u_icg/GCLK]
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_mem] [get_pins u_occ_mem.u_fast_gate.u_icg/GCLK]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_dsp] [get_pins u_occ_dsp*u_fast_gate*u_icg/GCLK]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_mem] [get_pins u_occ_mem*u_fast_gate*u_icg/GCLK]
 
 source /opt/signoff/sdc.tcl
 

@@ -1,5 +1,4 @@
-# Scan insertion and the outline, ahead of initialize_floorplan
-source $::env(LTEM_FLOW)/scan_replace.tcl
+# The outline, ahead of initialize_floorplan. Scan flip-flops are already in.
 
 # Areas entering placement
 set db [ord::get_db]
