@@ -47,10 +47,15 @@ with an error unless it finds exactly 80 pins, so a bound can no longer widen to
      - After
    * - Buffers after placement
      - 25,756
-     - see the run table
+     - 5,978
    * - Utilization after placement
      - 57.4%
-     - see the run table
+     - 48.3%
+   * - Band density after placement
+     - not measured
+     - 56.4%
    * - Worst setup slack in the flow's view
      - -6.58 ns (the widened bound)
-     - see the run table
+     - no negative slack
+
+The "after" figures come from the placement of commit ``62d2fa4`` (run 5 in the run table).

@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run of the flow that decided something. Timing is at the slow corner for setup and the fast corner for hold,
+in functional mode, on placement parasitics with ideal clocks (``scripts/placed_timing.tcl``), with scan flops,
+clock gates, 5% derates and the clock uncertainties in. No run has been routed yet, so there is no overflow or DRC
+figure. Cell area is the placed standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns) clk_dsp / clk_mem / hclk
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1. First synthesis, TAPS 8 to 24
+     - ``e36f154``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 517,569 at TAPS 8
+     - synth_taps.rst
+   * - 2. Four coefficient macros at TAPS 16, flow scripts not yet committed
+     - ``fd33640``
+     - trial clock tree
+     - -0.26 on clk_dsp (other clocks not recorded)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 759,096
+     - floorplan_six_macros.rst
+   * - 3. Six macros, macro script outside the repository, draft flow SDC
+     - ``6f7de82``
+     - trial clock tree
+     - +1.08 / +1.64 / +3.54
+     - 0
+     - +0.151 / +0.118 / +0.077; removal on hresetn -0.008
+     - not run
+     - not run
+     - 634,490
+     - floorplan_six_macros.rst
+   * - 4. ``make cts``, scan inserted after the SDC was read
+     - ``ff9d6a3``
+     - trial clock tree
+     - -6.58 in the flow's view (widened bound)
+     - -15,683 in the flow's view
+     - not recorded
+     - not run
+     - not run
+     - 752,810
+     - place_gray_bound.rst
+   * - 5. ``make cts``, scan inserted on the synthesized database
+     - ``62d2fa4``
+     - trial clock tree
+     - +0.824 / +1.982 / +3.228
+     - 0
+     - +0.150 / +0.119 / +0.085; removal on hresetn -0.042
+     - not run
+     - not run
+     - 633,654
+     - place_gray_bound.rst, trial_clock_tree.rst
+
+Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
+(+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
+``constraints/ltem_shift.sdc`` and ``ltem_capture.sdc``).
