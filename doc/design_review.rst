@@ -137,7 +137,8 @@ at 8 taps, and planned means that the run is not yet made.
        a trial tree before RTL freeze. A gate level is removed where it fails,
        and clk_mem is rooted in the east.
      - trial clock tree run; insertion script in every mode
-     - planned
+     - fails: the trial tree of run 5 in the run table measured 6.28 ns on
+       clk_dsp and 4.90 ns on clk_mem; open
    * - S1
      - high
      - rst_dsp_n is asserted alone during AXI4 traffic. The clk_mem side could
