@@ -70,6 +70,27 @@ figure. Cell area is the placed standard-cell area without the macros.
      - 633,654
      - place_gray_bound.rst, trial_clock_tree.rst
 
+   * - 6. Run 5's placement, controller cells locked during the tree
+     - ``32de4ac`` with a scratch pre-tree hook
+     - trial clock tree
+     - as run 5
+     - as run 5
+     - as run 5
+     - not run
+     - not run
+     - 633,654
+     - trial_clock_tree.rst
+   * - 7. Clock gates inferred per module, flow otherwise as run 5
+     - ``32de4ac`` with a scratch synthesis script
+     - trial clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 638,791
+     - trial_clock_tree.rst
+
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
 ``constraints/ltem_shift.sdc`` and ``ltem_capture.sdc``).

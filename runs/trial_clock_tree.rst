@@ -30,6 +30,48 @@ The cap of 3.2 ns is missed by 3.08 ns on clk_dsp and 1.70 ns on clk_mem, so R11
 An earlier trial in run 2 without ``-no_insertion_delay`` had about 3.3 ns of delay buffers that the tree builder
 added to match the macro and gated branches to the register branches; that setting is now in ``flow/config.mk``.
 
+Two more attempts on run 5's placement and RTL, neither committed, measured the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_dsp stage (ns)
+     - Budget
+     - Run 5, stock builder with ``-no_insertion_delay``
+     - Run 6, controller cells locked at the pin during the tree
+     - Run 7, clock gates inferred per module
+   * - Pin to controller
+     - 0.5
+     - 0.589
+     - 0.591
+     - 0.600
+   * - Through controller
+     - 1.0
+     - 1.539
+     - 1.217
+     - 1.529
+   * - Tree to leaf clock gates
+     - 1.0
+     - 2.377
+     - 2.742
+     - 2.559
+   * - Leaf gates to registers
+     - 0.5
+     - 1.774
+     - 1.774
+     - 1.781
+   * - Latest sink
+     - 3.2
+     - 6.278
+     - 6.323
+     - 6.469
+
+In run 6 the tree builder no longer moved the controller's OR cell from the pin to the middle of its sinks, about
+900 um away, so the controller stage fell by 0.32 ns, but the same distance then appeared in the tree. In run 7
+synthesis inferred the gates module by module (166 gates against 161, 77,197 cells); the leaf stage did not move,
+because most gates already served registers of one unit. Neither attempt changes the total, which follows from
+the distance between the west pin and the sinks and from the tree's depth after the gates.
+
 The next steps, none run yet: clock gates kept within one unit by synthesizing them per module, a trunk of our own
 from the controller to the band's centre with the sinks moved to its taps, and, where the budget still fails, a
 gate level removed as the plan allows. Timing repair after the tree is off until then (``flow/cts_post.tcl``),

@@ -40,7 +40,8 @@ home folder, where `.ci/run` took 32 min 25 s and passed.
 | Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs, from the schedule | specification |
 | hclk insertion, skew, Gray spread, IR drop, routed timing, DRC, LVS | as specified | not run yet | |
 
-Open items: the clock trees miss their insertion caps (runs/trial_clock_tree.rst), hold repair on the hresetn
+Open items: the clock trees miss their insertion caps after three attempts (runs/trial_clock_tree.rst, listed in
+`signoff/pending`), hold repair on the hresetn
 removal paths waits for the tree, and routing, GDS, the full sign-off run, the project's own netlist and timing
 scripts and the RTL freeze are still to come.
 
