@@ -46,3 +46,13 @@ and the tree measured 9.50 ns. In run 5 the pin-to-controller stage is 0.589 ns,
    * - clk_dsp insertion, latest sink
      - 11.161 ns
      - 6.278 ns
+
+The floorplan check was also run once on a scratch copy of run 3's placement with three faults planted: the
+south read staging macro mirrored in place, the north write staging macro moved 10 um west and ``m_axi_awvalid``
+moved to the west edge. It failed five checks and exited with 1::
+
+   FAIL  orient u_dn_read_ram MX in the south row (expected R0 in the south row)
+   FAIL  macro_spacing        52.10 um beside a coefficient macro (at least 60, u_coef_ram[0] and u_up_write_ram), ...
+   FAIL  channel_blockages    3 of 4 channels under a soft blockage u_up_write_ram and u_up_read_ram
+   FAIL  macro_grid           ... within 10.000 um, top edges within 0.000 um of the 6.9 um grid
+   FAIL  pins east            252 of 253 on the east edge between y 497.6 and 1004.0 um m_axi_awvalid (west, y 699.9 um)
