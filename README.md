@@ -14,14 +14,17 @@ are in [doc/interface.rst](doc/interface.rst), and the review findings with thei
 
 ![Placed layout](runs/ltem_placed.png)
 
+Placement of run 5: cell density in grey, the six macros in blue (drawn by `scripts/layout_picture.py` from the
+placed DEF).
+
 ## Status
 
 The design is **not signed off**. The RTL, bench, reference model, constraints and flow through a trial clock tree
 are in place. Routing, GDS and the full sign-off run have not been made yet. RTL is not frozen.
 
 The figures below come from the run table in [runs/runs.rst](runs/runs.rst). Run 5 is `make cts` on commit
-`62d2fa4`. The function figures come from `make function` in a check of CI on a clean clone of commit `e1e5145` with an empty
-home folder, where `.ci/run` took 32 min 25 s and passed.
+`62d2fa4`. The function figures come from `make function` in a check of CI on a clean clone of commit `e1e5145`
+with an empty home folder, where `.ci/run` took 32 min 25 s and passed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,7 +35,7 @@ home folder, where `.ci/run` took 32 min 25 s and passed.
 | Starting utilization | 45% | 44.9% (588,981 um2 of cells, taps and scan flops) | run 5, floorplan check |
 | Region density before the tree | about 60% | band 56.4%, south channel 41.7% | run 5, floorplan check |
 | Scan chains | 8, within 5% | 8 of 1,015 to 1,018 flops (0.29%), 2 lockup latches | run 5, floorplan check |
-| Placed setup WNS, slow corner | within 5% of each period | clk_dsp +0.824, clk_mem +1.982, hclk +3.228 ns | run 5, func |
+| Placed setup WNS, slow corner | met at sign-off, within 5% of the period at placement | clk_dsp +0.824, clk_mem +1.982, hclk +3.228 ns | run 5, func |
 | Placed hold WNS, fast corner | met | +0.085 ns; hresetn removal -0.042 ns | run 5, func |
 | Constraints, every mode and corner | early sign-off | PARTIAL with no failure (lock, placement, constrained, sdc, exceptions) | run 5, `make early` |
 | clk_dsp insertion | at most 3.2 ns | 6.278 ns, trial tree | run 5 |
@@ -41,9 +44,8 @@ home folder, where `.ci/run` took 32 min 25 s and passed.
 | hclk insertion, skew, Gray spread, IR drop, routed timing, DRC, LVS | as specified | not run yet | |
 
 Open items: the clock trees miss their insertion caps after three attempts (runs/trial_clock_tree.rst, listed in
-`signoff/pending`), hold repair on the hresetn
-removal paths waits for the tree, and routing, GDS, the full sign-off run, the project's own netlist and timing
-scripts and the RTL freeze are still to come.
+`signoff/pending`), hold repair on the hresetn removal paths waits for the tree, and routing, GDS, the full
+sign-off run, the project's own netlist and timing scripts and the RTL freeze are still to come.
 
 ## Tools
 
