@@ -102,7 +102,7 @@ SIGNOFF_OUT = build/signoff
 
 include model/model.mk
 
-.PHONY: function early check-floorplan placed-timing ci
+.PHONY: function early check-floorplan placed-timing latency ci
 
 # Lock, design, bench and mutants in one run
 function:
@@ -118,5 +118,9 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 
 placed-timing: $(FLOW_RESULTS)/3_place.odb
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 -no_splash scripts/placed_timing.tcl
+
+# Last-tap staging read to output port, both legs, on the workload run
+latency:
+	scripts/latency.sh
 
 ci: function place early check-floorplan

@@ -40,12 +40,13 @@ with an empty home folder, where `.ci/run` took 32 min 25 s and passed.
 | Constraints, every mode and corner | early sign-off | PARTIAL with no failure (lock, placement, constrained, sdc, exceptions) | run 5, `make early` |
 | clk_dsp insertion | at most 3.2 ns | 6.278 ns, trial tree | run 5 |
 | clk_mem insertion | at most 3.2 ns | 4.895 ns, trial tree | run 5 |
-| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs, from the schedule | specification |
+| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs in every period | `make latency`, workload run |
 | hclk insertion, skew, Gray spread, IR drop, routed timing, DRC, LVS | as specified | not run yet | |
 
 Open items: the clock trees miss their insertion caps after three attempts (runs/trial_clock_tree.rst, listed in
 `signoff/pending`), hold repair on the hresetn removal paths waits for the tree, and routing, GDS, the full
-sign-off run, the project's own netlist and timing scripts and the RTL freeze are still to come.
+sign-off run, the project's own netlist, skew and Gray-spread scripts, the four-state Icarus check (which needs
+RTL changes for Icarus) and the RTL freeze are still to come.
 
 ## Tools
 
@@ -66,7 +67,8 @@ KLayout and Python 3. `make model` also needs Debian's `rumur` and a C compiler.
 | `make ci` | all four, in that order |
 
 Other targets: `make cts` (trial clock tree and `build/flow/reports/clock_insertion.txt`), `make placed-timing`
-(setup and hold at both corners on the placed database), `make model` (Murphi models), `make model_test` and
+(setup and hold at both corners on the placed database), `make latency` (last-tap read to output port on both
+legs), `make model` (Murphi models), `make model_test` and
 `make cases` (reference model tests and case files). Each flow stage restarts only when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
