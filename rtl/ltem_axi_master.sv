@@ -211,7 +211,7 @@ module ltem_axi_master (
                 end
                 WRITE_FILL: begin
                     m_axi_awid <= write_leg;
-                    m_axi_awaddr <= ring_address(ring_base[write_leg][39:6], write_burst[write_leg][31:0], ring_mask);
+                    m_axi_awaddr <= ring_address(34'(ring_base[write_leg] >> 6), 32'(write_burst[write_leg]), ring_mask);
                     if (!stream_active) begin
                         write_state <= WRITE_IDLE;
                     end else if (write_word_valid[write_leg]) begin
@@ -320,7 +320,7 @@ module ltem_axi_master (
                 READ_ADDR: begin
                     if (fetch_take[read_leg]) begin
                         m_axi_arid <= read_leg;
-                        m_axi_araddr <= ring_address(ring_base[read_leg][39:6], fetch_burst[read_leg][31:0], ring_mask);
+                        m_axi_araddr <= ring_address(34'(ring_base[read_leg] >> 6), 32'(fetch_burst[read_leg]), ring_mask);
                         m_axi_arvalid <= 1'b1;
                         read_state <= READ_WAIT;
                     end else begin
@@ -338,20 +338,39 @@ module ltem_axi_master (
     end
 
     // Outstanding read bursts per leg, oldest first
+    //
+    // The next queue of a leg is built in a local copy and stored whole, because Icarus Verilog
+    // takes a variable index only in the last dimension of a packed array.
+    logic [1:0][MAX_BURSTS-1:0][35:0] queue_next;
+
+    always_comb begin
+        logic [MAX_BURSTS-1:0][35:0] queue;
+        queue = '0;
+        for (int leg = 0; leg < 2; leg++) begin
+            queue = read_queue[leg];
+            if (read_pop[leg]) begin
+                for (int entry = 0; entry < MAX_BURSTS - 1; entry++) begin
+                    queue[entry] = queue[entry + 1];
+                end
+            end
+            if (read_push[leg]) begin
+                for (int entry = 0; entry < MAX_BURSTS; entry++) begin
+                    if (read_count[leg] - 3'(read_pop[leg]) == 3'(entry)) begin
+                        queue[entry] = fetch_burst[leg];
+                    end
+                end
+            end
+            queue_next[leg] = queue;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_queue <= '0;
             read_count <= '0;
         end else begin
+            read_queue <= queue_next;
             for (int leg = 0; leg < 2; leg++) begin
-                if (read_pop[leg]) begin
-                    for (int entry = 0; entry < MAX_BURSTS - 1; entry++) begin
-                        read_queue[leg][entry] <= read_queue[leg][entry + 1];
-                    end
-                end
-                if (read_push[leg]) begin
-                    read_queue[leg][read_count[leg] - 3'(read_pop[leg])] <= fetch_burst[leg];
-                end
                 if (read_push[leg] && !read_pop[leg]) begin
                     read_count[leg] <= read_count[leg] + 1'b1;
                 end else if (!read_push[leg] && read_pop[leg]) begin
@@ -407,7 +426,7 @@ module ltem_axi_master (
             word_valid_q <= hold_valid && (read_count[hold_id] != '0);
             if (hold_valid) begin
                 word_leg_q <= hold_id;
-                read_word_pos <= {read_queue[hold_id][0], read_beat[hold_id], hold_half};
+                read_word_pos <= {hold_id ? read_queue[1][0] : read_queue[0][0], read_beat[hold_id], hold_half};
                 read_word_data <= hold_error ? 32'd0 : (hold_half ? hold_data[63:32] : hold_data[31:0]);
             end
             if (hold_valid && hold_half) begin

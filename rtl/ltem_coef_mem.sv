@@ -74,13 +74,19 @@ module ltem_coef_mem #(
     logic [MACROS-1:0] up_word;
     logic [MACROS-1:0] dn_word;
     logic [MACROS-1:0] ahb_pick;
+    logic [1:0] up_access;
+    logic [1:0] dn_access;
 
     always_comb begin
+        up_access = 2'b00;
+        dn_access = 2'b00;
         for (int m = 0; m < MACROS; m++) begin
-            up_read[m] = running && leg_read(m, cycle)[1];
-            up_word[m] = leg_read(m, cycle)[0];
-            dn_read[m] = running && leg_read(m, dn_slot)[1];
-            dn_word[m] = leg_read(m, dn_slot)[0];
+            up_access = leg_read(m, cycle);
+            dn_access = leg_read(m, dn_slot);
+            up_read[m] = running && up_access[1];
+            up_word[m] = up_access[0];
+            dn_read[m] = running && dn_access[1];
+            dn_word[m] = dn_access[0];
         end
     end
 

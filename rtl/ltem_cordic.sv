@@ -20,12 +20,27 @@ module ltem_cordic (
     localparam int GW = 35;
 
     // Elementary angles round(atan(2^-i) / (2 pi) * 2^20)
-    localparam logic [19:0] ATAN [16] = '{
-        20'd131072, 20'd77376, 20'd40884, 20'd20753,
-        20'd10417,  20'd5213,  20'd2607,  20'd1304,
-        20'd652,    20'd326,   20'd163,   20'd81,
-        20'd41,     20'd20,    20'd10,    20'd5
-    };
+    function automatic logic [19:0] atan(input int index);
+        case (index)
+            0: return 20'd131072;
+            1: return 20'd77376;
+            2: return 20'd40884;
+            3: return 20'd20753;
+            4: return 20'd10417;
+            5: return 20'd5213;
+            6: return 20'd2607;
+            7: return 20'd1304;
+            8: return 20'd652;
+            9: return 20'd326;
+            10: return 20'd163;
+            11: return 20'd81;
+            12: return 20'd41;
+            13: return 20'd20;
+            14: return 20'd10;
+            15: return 20'd5;
+            default: return 20'd0;
+        endcase
+    endfunction
 
     logic [2:0]  round;
     logic [19:0] x_reg;
@@ -209,14 +224,14 @@ module ltem_cordic (
 
     always_comb begin
         first_z = {{2{angle_shifted[13]}}, angle_shifted[13:0], 4'd0};
-        first_step = angle_shifted[13] ? ATAN[1] : -ATAN[1];
+        first_step = angle_shifted[13] ? atan(1) : -atan(1);
         z2 = first_z + first_step;
-        z3_pos = first_z + (first_step - ATAN[2]);
-        z3_neg = first_z + (first_step + ATAN[2]);
-        z4_pp = first_z + (first_step - ATAN[2] - ATAN[3]);
-        z4_pn = first_z + (first_step - ATAN[2] + ATAN[3]);
-        z4_np = first_z + (first_step + ATAN[2] - ATAN[3]);
-        z4_nn = first_z + (first_step + ATAN[2] + ATAN[3]);
+        z3_pos = first_z + (first_step - atan(2));
+        z3_neg = first_z + (first_step + atan(2));
+        z4_pp = first_z + (first_step - atan(2) - atan(3));
+        z4_pn = first_z + (first_step - atan(2) + atan(3));
+        z4_np = first_z + (first_step + atan(2) - atan(3));
+        z4_nn = first_z + (first_step + atan(2) + atan(3));
         d2 = !z2[19];
         z3 = d2 ? z3_pos : z3_neg;
         d3 = !z3[19];
@@ -232,22 +247,41 @@ module ltem_cordic (
     //
     // The step over two iterations is one of four constants, so the next angle is the better of two
     // adds picked by the sign after the first iteration, instead of two adds in a row.
-    localparam logic [19:0] STEP_PP [8] = '{
-        -(ATAN[0] + ATAN[1]),   -(ATAN[2] + ATAN[3]),   -(ATAN[4] + ATAN[5]),   -(ATAN[6] + ATAN[7]),
-        -(ATAN[8] + ATAN[9]),   -(ATAN[10] + ATAN[11]), -(ATAN[12] + ATAN[13]), -(ATAN[14] + ATAN[15])
-    };
-    localparam logic [19:0] STEP_PN [8] = '{
-        -(ATAN[0] - ATAN[1]),   -(ATAN[2] - ATAN[3]),   -(ATAN[4] - ATAN[5]),   -(ATAN[6] - ATAN[7]),
-        -(ATAN[8] - ATAN[9]),   -(ATAN[10] - ATAN[11]), -(ATAN[12] - ATAN[13]), -(ATAN[14] - ATAN[15])
-    };
-    localparam logic [19:0] STEP_NP [8] = '{
-        ATAN[0] - ATAN[1],      ATAN[2] - ATAN[3],      ATAN[4] - ATAN[5],      ATAN[6] - ATAN[7],
-        ATAN[8] - ATAN[9],      ATAN[10] - ATAN[11],    ATAN[12] - ATAN[13],    ATAN[14] - ATAN[15]
-    };
-    localparam logic [19:0] STEP_NN [8] = '{
-        ATAN[0] + ATAN[1],      ATAN[2] + ATAN[3],      ATAN[4] + ATAN[5],      ATAN[6] + ATAN[7],
-        ATAN[8] + ATAN[9],      ATAN[10] + ATAN[11],    ATAN[12] + ATAN[13],    ATAN[14] + ATAN[15]
-    };
+    function automatic logic [19:0] step_pp(input logic [2:0] pair);
+        step_pp = 20'd0;
+        for (int p = 0; p < 8; p++) begin
+            if (pair == 3'(p)) begin
+                step_pp = -(atan(2 * p) + atan(2 * p + 1));
+            end
+        end
+    endfunction
+
+    function automatic logic [19:0] step_pn(input logic [2:0] pair);
+        step_pn = 20'd0;
+        for (int p = 0; p < 8; p++) begin
+            if (pair == 3'(p)) begin
+                step_pn = -(atan(2 * p) - atan(2 * p + 1));
+            end
+        end
+    endfunction
+
+    function automatic logic [19:0] step_np(input logic [2:0] pair);
+        step_np = 20'd0;
+        for (int p = 0; p < 8; p++) begin
+            if (pair == 3'(p)) begin
+                step_np = atan(2 * p) - atan(2 * p + 1);
+            end
+        end
+    endfunction
+
+    function automatic logic [19:0] step_nn(input logic [2:0] pair);
+        step_nn = 20'd0;
+        for (int p = 0; p < 8; p++) begin
+            if (pair == 3'(p)) begin
+                step_nn = atan(2 * p) + atan(2 * p + 1);
+            end
+        end
+    endfunction
 
     logic [2:0]  next_pair;
     logic [19:0] z_mid;
@@ -260,10 +294,10 @@ module ltem_cordic (
     always_comb begin
         next_pair = round + 3'd1;
         d_next_even = !z_reg[19];
-        z_mid = d_next_even ? z_reg - ATAN[{next_pair, 1'b0}] : z_reg + ATAN[{next_pair, 1'b0}];
+        z_mid = d_next_even ? z_reg - atan(int'({next_pair, 1'b0})) : z_reg + atan(int'({next_pair, 1'b0}));
         d_next_odd = !z_mid[19];
-        z_next_pos = z_reg + (d_next_even ? STEP_PP[next_pair] : STEP_NP[next_pair]);
-        z_next_neg = z_reg + (d_next_even ? STEP_PN[next_pair] : STEP_NN[next_pair]);
+        z_next_pos = z_reg + (d_next_even ? step_pp(next_pair) : step_np(next_pair));
+        z_next_neg = z_reg + (d_next_even ? step_pn(next_pair) : step_nn(next_pair));
         rotated = iterate_twice(x_reg, y_reg, {round, 1'b0}, dir_even, dir_odd);
     end
 

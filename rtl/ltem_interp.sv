@@ -94,7 +94,7 @@ module ltem_interp #(
                 if (HALF && step[0]) begin
                     coef_operand[l] <= spare;
                 end else begin
-                    coef_operand[l] <= coef_choice[step][15:0];
+                    coef_operand[l] <= coef_choice[step];
                 end
                 if (HALF && !step[0]) begin
                     spare <= spare_choice[step];
@@ -130,17 +130,16 @@ module ltem_interp #(
     logic [LEVELS:0][ROWS-1:0][ACC_WIDTH-1:0] tree_i;
     logic [LEVELS:0][ROWS-1:0][ACC_WIDTH-1:0] tree_q;
 
-    always_comb begin
-        tree_i[0][0] = first ? ROUND : sum_i;
-        tree_i[0][1] = first ? '0 : carry_i;
-        tree_q[0][0] = first ? ROUND : sum_q;
-        tree_q[0][1] = first ? '0 : carry_q;
-        for (int l = 0; l < LANES; l++) begin
-            tree_i[0][2 + 2*l] = ACC_WIDTH'($signed(high_i[l])) << 8;
-            tree_i[0][3 + 2*l] = ACC_WIDTH'($signed(low_i[l]));
-            tree_q[0][2 + 2*l] = ACC_WIDTH'($signed(high_q[l])) << 8;
-            tree_q[0][3 + 2*l] = ACC_WIDTH'($signed(low_q[l]));
-        end
+    assign tree_i[0][0] = first ? ROUND : sum_i;
+    assign tree_i[0][1] = first ? '0 : carry_i;
+    assign tree_q[0][0] = first ? ROUND : sum_q;
+    assign tree_q[0][1] = first ? '0 : carry_q;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_product_rows
+        assign tree_i[0][2 + 2*l] = ACC_WIDTH'($signed(high_i[l])) << 8;
+        assign tree_i[0][3 + 2*l] = ACC_WIDTH'($signed(low_i[l]));
+        assign tree_q[0][2 + 2*l] = ACC_WIDTH'($signed(high_q[l])) << 8;
+        assign tree_q[0][3 + 2*l] = ACC_WIDTH'($signed(low_q[l]));
     end
 
     for (genvar v = 0; v < LEVELS; v++) begin : g_level
