@@ -5,10 +5,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 .PHONY: all
-all: cts
+all: gds
 
 # ---------------------------------------------------------------------------
-# Flow: synthesis to a trial clock tree (OpenROAD-flow-scripts)
+# Flow: synthesis to GDS (OpenROAD-flow-scripts)
 #
 # Each stage restarts only when the content of its inputs changes. A stamp holds
 # the hash of the stage's scripts, its part of flow/config.mk and the stamp of the
@@ -37,11 +37,13 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl \
 	flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
 	flow/place_report.tcl
-CTS_INPUTS = flow/cts_post.tcl flow/clock_report.tcl flow/tie_padding.tcl
+CTS_INPUTS = flow/cts_post.tcl flow/clock_report.tcl flow/tie_padding.tcl flow/clock_trunk.tcl
+GRT_INPUTS = flow/global_route_pre.tcl flow/global_route_post.tcl flow/tie_padding.tcl
+ROUTE_INPUTS = flow/tie_padding.tcl
 
 # Lines of flow/config.mk under one stage heading; the lines above the first heading
 # belong to synthesis, since every stage reads them
-config_section = awk '/^\# (Synthesis|Floorplan|Placement|Clock tree)$$/ { section = $$0 } \
+config_section = awk '/^\# (Synthesis|Floorplan|Placement|Clock tree|Global route|Detailed route|Finishing)$$/ { section = $$0 } \
 	section == "$(1)" || ("$(1)" == "\# Synthesis" && section == "")' flow/config.mk
 
 # Write the hash to $@ only if it changed
@@ -63,6 +65,15 @@ $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
 	$(call update_stamp,cat $<; sha256sum $(CTS_INPUTS); $(call config_section,# Clock tree))
 
+$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha FORCE
+	$(call update_stamp,cat $<; sha256sum $(GRT_INPUTS); $(call config_section,# Global route))
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha FORCE
+	$(call update_stamp,cat $<; sha256sum $(ROUTE_INPUTS); $(call config_section,# Detailed route))
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
+	$(call update_stamp,cat $<; $(call config_section,# Finishing))
+
 # Run-time SRAM views, never committed, are made afresh with synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(PYTHON) flow/macro_views.py $(PDK_ROOT) $(FLOW_OUT)/views
@@ -81,14 +92,45 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/plac
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-.PHONY: synth floorplan place cts clean-flow FORCE
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Database, DEF, netlist, SPEF and GDS of the finished block
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+.PHONY: synth floorplan place cts grt route gds clean-flow FORCE
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(FLOW_OUT)
+
+# Hand-off views: GDS, abstract LEF, Liberty at both corners, netlist, SPEF and the three-mode constraints
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	for corner in slow fast; do \
+		CORNER=$$corner FINAL_DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef \
+		VIEWS=$(FLOW_OUT)/views OUT=$(HANDOFF) \
+		openroad -exit -no_init -no_splash -threads 4 scripts/handoff_timing.tcl > $(HANDOFF)/ltem_$$corner.log || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/ltem.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/ltem.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/ltem.spef
+	cp constraints/*.sdc constraints/ltem_common.tcl $(HANDOFF)/constraints/
 
 FORCE:
 
@@ -102,7 +144,7 @@ SIGNOFF_OUT = build/signoff
 
 include model/model.mk
 
-.PHONY: function early check-floorplan placed-timing latency ci
+.PHONY: function early check-floorplan placed-timing latency clock-insertion gray-spread scan-shift trigger four-state ci
 
 # Lock, design, bench and mutants in one run
 function:
@@ -123,4 +165,38 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 latency:
 	scripts/latency.sh
 
-ci: function place early check-floorplan
+# Insertion and skew of every tree in every mode, and the Gray pointer spread, on the routed block
+clock-insertion: $(FLOW_RESULTS)/6_final.gds
+	scripts/clock_insertion.sh
+
+gray-spread: $(FLOW_RESULTS)/6_final.gds
+	scripts/gray_spread.sh
+
+# Netlist simulations of the final netlist: every scan chain shifted, and 200 triggers through each clock controller
+scan-shift: $(FLOW_RESULTS)/6_final.gds
+	scripts/scan_shift_sim.sh
+
+trigger: $(FLOW_RESULTS)/6_final.gds
+	scripts/trigger_sim.sh
+
+# No control output unknown after reset, RTL in Icarus
+four-state:
+	scripts/four_state.sh
+
+ci: function place early check-floorplan four-state
+
+# Full sign-off from a clean checkout: the flow to GDS, the hand-off views, the sign-off command and
+# every script of the project's own. Each part runs even when an earlier one fails, and the target
+# fails if any of them did.
+OWN_CHECKS = check-floorplan latency clock-insertion gray-spread scan-shift trigger four-state
+
+.PHONY: signoff
+signoff: gds handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+

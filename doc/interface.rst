@@ -291,7 +291,11 @@ writes 1 to it. RING_LOG2 takes values 8 to 36, and other values are reserved.
 RING_LOG2, the ring bases and the noise registers are static. Software
 changes them only while STATUS.running reads 0. A write to them while the
 stream runs is stored, but the stream then uses it from an unspecified cycle,
-so outputs are unspecified until the next start. The noise registers must also
+so outputs are unspecified until the next start. The AXI4 master takes
+RING_LOG2 and the ring bases only while no stream is active on the clk_mem
+side, so every address of a stream, drained bursts included, lies in the
+rings that the stream started with. An hresetn during a stream therefore
+moves no burst, even though it clears these registers at once. The noise registers must also
 be stable for eight clk_dsp cycles before the stream starts, because the noise
 source computes the value of period 0 from them in the eight cycles before the
 start. Writing them at least 100 ns before CONTROL.run is set meets this.

@@ -59,17 +59,37 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.66
+
+# Routability mode reads the congestion over the macro rows, inflates the band's cells and took the
+# target density to 0.97, after which legalization failed on 728 cells
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(LTEM_FLOW)/clock_roots.tcl
 export POST_GLOBAL_PLACE_TCL = $(LTEM_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(LTEM_FLOW)/place_report.tcl
 
 # Clock tree
-# The tree builder pads the branches to macros and clock gates with delay buffers to match
-# the register branches, which added 3.3 ns to the clk_dsp insertion in the trial tree
+# flow/clock_trunk.tcl builds the clk_dsp, clk_mem and hclk trees in four fixed levels and
+# adds -clk_nets test_clk, so the tree builder buffers only test_clk. The stock tree padded
+# the branches to macros and clock gates and measured 6.3 ns of clk_dsp insertion.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(LTEM_FLOW)/tie_padding.tcl
+export PRE_CTS_TCL = $(LTEM_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(LTEM_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LTEM_FLOW)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LTEM_FLOW)/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Static IR drop is judged by sign-off with the workload's power, so the flow's own estimate is left out
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export USE_FILL = 0

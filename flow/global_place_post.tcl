@@ -5,4 +5,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# The partial blockages over the outer strips have done their work. The legalizer treats any
+# blockage as full, so it would have to move the cells left there out of reach.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 source $::env(LTEM_FLOW)/scan_stitch.tcl

@@ -125,4 +125,14 @@ foreach row [list $north_row $south_row] {
     }
 }
 
+# Partial blockages over the south channel and the strip above the north staging macros.
+# Routes from there to the band cross a macro row only through the gaps, and with the
+# channel filled to 42% the pilot global route overflowed over the whole south row.
+# At 20% the strips keep room for the pin and port 0 drivers only.
+set outer_density 20
+set south_bottom [tcl::mathfunc::min {*}[lmap inst $south_row {[$inst getBBox] yMin}]]
+create_blockage -region [list $core_x0 $core_y0 $core_x1 [expr {$south_bottom / double($dbu)}]] -max_density $outer_density
+set north_staging_bottom [expr {[[$up_write_ram getBBox] yMax] / double($dbu)}]
+create_blockage -region [list $write_x $north_staging_bottom $core_x1 $core_y1] -max_density $outer_density
+
 source $::env(LTEM_FLOW)/pins.tcl

@@ -143,6 +143,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr assigned [llength $members]
         incr position
     }
+    # A first stage whose second stage is not a scan flop forms a unit of its own. Where one
+    # would end a chain, the chain takes the next unit too, and the last chain moves it to its start.
+    if {[string match *.meta* [string map {\\ {}} [[lindex $chain_flops end] getName]]]} {
+        if {$position < [llength $order]} {
+            lassign [lindex $order $position] root members
+            foreach inst $members {
+                lappend chain_flops $inst
+                lappend chain_roots $root
+            }
+            incr assigned [llength $members]
+            incr position
+        } else {
+            set chain_flops [concat [lrange $chain_flops end end] [lrange $chain_flops 0 end-1]]
+            set chain_roots [concat [lrange $chain_roots end end] [lrange $chain_roots 0 end-1]]
+        }
+    }
     if {[string match *.meta* [string map {\\ {}} [[lindex $chain_flops end] getName]]]} {
         error "Scan: chain $chain would end on a synchronizer's first stage"
     }

@@ -267,9 +267,10 @@ def segments():
                + start_writes(1200)]
     events.append((1300, model.SEG_COMMIT, 1))
 
-    # Forward jump of 70 samples
+    # Forward jumps of 70 and 68 samples. The newest window position then moves by 71 and 69, and the low two
+    # bits of the downlink's move look like a normal step of one.
     up_jump = segment(450.75, 1e-5, UP_SCALE)
-    dn_jump = segment(490.2, -1e-5, DN_SCALE)
+    dn_jump = segment(492.2, -1e-5, DN_SCALE)
     events += [(1400, a, v) for a, v in segment_writes(0, up_jump) + segment_writes(1, dn_jump)
                + start_writes(1800)]
     events.append((1600, model.SEG_COMMIT, 1))

@@ -89,7 +89,7 @@ module ltem_axi_master (
         return {base + {2'b00, burst & mask}, 6'b000000};
     endfunction
 
-    logic [1:0][39:0]   ring_base;
+    logic [1:0][33:0]   ring_start;
     logic [31:0]        ring_mask;
     logic [1:0]         write_ready;
     logic [1:0]         write_word_valid;
@@ -143,7 +143,6 @@ module ltem_axi_master (
     logic [1:0]         error_toggle;
 
     // Leg arrays, 0 uplink and 1 downlink
-    assign ring_base = {dn_ring_base, up_ring_base};
     assign write_ready = {dn_write_ready, up_write_ready};
     assign write_word_valid = {dn_write_word_valid, up_write_word_valid};
     assign write_word_data = {dn_write_word_data, up_write_word_data};
@@ -159,14 +158,19 @@ module ltem_axi_master (
     assign m_axi_awlen = 8'd7;
     assign m_axi_arlen = 8'd7;
 
-    // Ring length mask on the burst index, from the static RING_LOG2
+    // Ring settings, held while a stream runs
+    // An hresetn during a stream clears the ring registers some cycles before this side sees the stop, so
+    // the settings are taken only while no stream is active and bursts keep the ring that they started in.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_mask <= '0;
-        end else begin
+            ring_start <= '0;
+        end else if (!stream_active) begin
             for (int i = 0; i < 32; i++) begin
                 ring_mask[i] <= (6'(i) + 6'd4) < ring_log2;
             end
+            ring_start[0] <= up_ring_base[39:6];
+            ring_start[1] <= dn_ring_base[39:6];
         end
     end
 
@@ -211,7 +215,7 @@ module ltem_axi_master (
                 end
                 WRITE_FILL: begin
                     m_axi_awid <= write_leg;
-                    m_axi_awaddr <= ring_address(34'(ring_base[write_leg] >> 6), 32'(write_burst[write_leg]), ring_mask);
+                    m_axi_awaddr <= ring_address(ring_start[write_leg], 32'(write_burst[write_leg]), ring_mask);
                     if (!stream_active) begin
                         write_state <= WRITE_IDLE;
                     end else if (write_word_valid[write_leg]) begin
@@ -320,7 +324,7 @@ module ltem_axi_master (
                 READ_ADDR: begin
                     if (fetch_take[read_leg]) begin
                         m_axi_arid <= read_leg;
-                        m_axi_araddr <= ring_address(34'(ring_base[read_leg] >> 6), 32'(fetch_burst[read_leg]), ring_mask);
+                        m_axi_araddr <= ring_address(ring_start[read_leg], 32'(fetch_burst[read_leg]), ring_mask);
                         m_axi_arvalid <= 1'b1;
                         read_state <= READ_WAIT;
                     end else begin

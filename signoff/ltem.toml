@@ -10,9 +10,13 @@ gds = "build/flow/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# Run-time copy from flow/macro_views.py: the kit LEF with gate antenna area on the inputs
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# Run-time copy from flow/macro_views.py: the kit LEF with gate antenna area on the inputs
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -66,3 +70,9 @@ reason = "the ring and noise settings change only while CONTROL.run is 0, when n
 scheme = "qualified"
 from = ["*seg_*", "*coef_*", "u_regs.read_leg"]
 reason = "segment shadow and coefficient request data stay stable while their synchronized request is high, and coefficient read data while the synchronized acknowledge is high"
+
+# More seeds of the AHB reset run: seed 2 asserts hresetn while an AXI4 read address is about to go out
+[[extra_bench]]
+top = "ltem_tb"
+files = ["tb/ltem_axi_memory.sv", "tb/ltem_tb.sv"]
+plusargs = ["+test=reset_ahb +seed=2", "+test=reset_ahb +seed=3", "+test=reset_ahb +seed=4", "+test=reset_ahb +seed=5"]

@@ -648,6 +648,7 @@ module ltem_tb;
   bit cadence_check = 0;
   bit zero_check = 0;
   bit stopped_check = 0;
+  bit no_segment_check = 0;
   logic [31:0] last_up_word = '0;
   logic [31:0] last_dn_word = '0;
   int up_period = 0;
@@ -685,9 +686,11 @@ module ltem_tb;
   task automatic check_output(int leg, int period, logic [31:0] actual);
     logic [31:0] expected;
     string leg_name;
+    leg_name = leg == 0 ? "uplink" : "downlink";
+    if (no_segment_check && actual !== 32'd0)
+      fail($sformatf("%s output period %0d is %h with no segment loaded", leg_name, period, actual));
     if (!in_compare(period))
       return;
-    leg_name = leg == 0 ? "uplink" : "downlink";
     if (!expected_word(leg, period, actual, expected))
       fail($sformatf("%s output period %0d is %h, model gives %h", leg_name, period, actual, expected));
     if (leg == 0)
@@ -751,27 +754,66 @@ module ltem_tb;
   end
 
   // Converter input driver
+  // A sample's position is its count since the first output pulse, whatever the spacing of the valids. The jitter
+  // mode keeps the mean rate of one sample in eight cycles with uneven gaps and back-to-back pairs.
+  localparam int INPUT_CADENCE = 0;
+  localparam int INPUT_JITTER = 1;
+  localparam int INPUT_BACK_TO_BACK = 2;
+  localparam int INPUT_NONE = 3;
+
+  int input_mode = INPUT_CADENCE;
   bit input_active = 0;
+  bit input_pattern = 0;
   int input_phase = 0;
-  int input_position = 0;
+  longint input_frames = 0;
+  longint input_position = 0;
+  bit input_last_valid = 0;
   bit input_poke = 0;
 
   function automatic void start_input();
     input_active = 1;
     input_phase = 0;
+    input_frames = 0;
     input_position = 0;
+    input_last_valid = 0;
+  endfunction
+
+  // Input word of a position: from the case, or a pattern that differs at every position and leg
+  function automatic logic [31:0] input_word(int leg, longint position);
+    if (input_pattern)
+      return 32'(position) * 32'h9E37_79B1 ^ (leg == 0 ? 32'h0F1E_2D3C : 32'hC3D2_E1F0);
+    if (input_repeat && input_count > 0)
+      position = position % longint'(input_count);
+    if (position < longint'(input_count))
+      return case_words[input_at + leg * input_count + int'(position)];
+    return 32'd0;
+  endfunction
+
+  // Jitter keeps the position between one behind and two ahead of the cadence
+  function automatic bit input_due();
+    case (input_mode)
+      INPUT_CADENCE: return input_phase == 0;
+      INPUT_JITTER: return input_position < input_frames + 2
+                           && (input_position + 1 < input_frames || $urandom_range(5) == 0
+                               || (input_last_valid && $urandom_range(1) == 0));
+      INPUT_BACK_TO_BACK: return 1;
+      default: return 0;
+    endcase
   endfunction
 
   always @(posedge clk_dsp) begin
     #(DRIVE_DELAY);
-    if (input_active && input_phase == 0) begin
+    if (input_active && input_phase == 0)
+      input_frames++;
+    input_last_valid = 0;
+    if (input_active && input_due()) begin
       cnv_up_in_valid = 1;
       cnv_dn_in_valid = 1;
-      if (input_repeat && input_position == input_count)
-        input_position = 0;
-      cnv_up_in_iq = input_position < input_count ? case_words[input_at + input_position] : 32'd0;
-      cnv_dn_in_iq = input_position < input_count ? case_words[input_at + input_count + input_position] : 32'd0;
+      cnv_up_in_iq = input_word(0, input_position);
+      cnv_dn_in_iq = input_word(1, input_position);
+      note_input(input_position);
       input_position++;
+      input_last_valid = 1;
     end else if (input_poke) begin
       cnv_up_in_valid = 1;
       cnv_dn_in_valid = 1;
@@ -786,6 +828,76 @@ module ltem_tb;
     end
     if (input_active)
       input_phase = (input_phase + 1) % 8;
+  end
+
+  // Ring contents
+  // A beat with every strobe set carries the input words of its two positions, counted from the leg's first burst
+  // of the stream. A sample can be lost, leaving a stale word, only when it comes 256 or more positions after the
+  // clk_mem read position, which is never behind the bursts already sent. We allow 32 positions for the burst in
+  // the master's buffer and the pointer synchronizers.
+  bit ring_content_check = 0;
+  longint bursts_sent [2] = '{0, 0};
+  longint inputs_taken = 0;
+  bit maybe_lost [longint];
+  int write_legs [$];
+  longint write_bursts [$];
+  int write_beat = 0;
+  longint ring_words_checked = 0;
+
+  function automatic void note_input(longint position);
+    for (int leg = 0; leg < 2; leg++)
+      if (position - 16 * bursts_sent[leg] >= 224)
+        maybe_lost[2 * position + longint'(leg)] = 1;
+    inputs_taken = position + 1;
+  endfunction
+
+  function automatic void clear_ring_content();
+    bursts_sent = '{0, 0};
+    inputs_taken = 0;
+    maybe_lost.delete();
+    ring_words_checked = 0;
+  endfunction
+
+  function automatic void check_ring_word(int leg, longint position, logic [31:0] word);
+    string leg_name;
+    leg_name = leg == 0 ? "uplink" : "downlink";
+    if (position >= inputs_taken) begin
+      fail($sformatf("%s ring position %0d written with %h before its input was given (%0d inputs)", leg_name,
+                     position, word, inputs_taken));
+      return;
+    end
+    if (maybe_lost.exists(2 * position + longint'(leg)))
+      return;
+    if (word !== input_word(leg, position))
+      fail($sformatf("%s ring position %0d written with %h, input was %h", leg_name, position, word,
+                     input_word(leg, position)));
+    ring_words_checked++;
+  endfunction
+
+  always @(negedge clk_mem) begin
+    if (!rst_mem_n) begin
+      write_legs.delete();
+      write_bursts.delete();
+      write_beat = 0;
+    end else if (!scan_mode) begin
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
+        write_legs.push_back(int'(m_axi_awid));
+        write_bursts.push_back(bursts_sent[m_axi_awid]);
+        bursts_sent[m_axi_awid]++;
+      end
+      if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1 && write_legs.size() != 0) begin
+        if (ring_content_check && m_axi_wstrb === 8'hFF)
+          for (int half = 0; half < 2; half++)
+            check_ring_word(write_legs[0], 16 * write_bursts[0] + longint'(2 * write_beat + half),
+                            m_axi_wdata[32 * half +: 32]);
+        write_beat++;
+        if (write_beat == 8) begin
+          write_beat = 0;
+          void'(write_legs.pop_front());
+          void'(write_bursts.pop_front());
+        end
+      end
+    end
   end
 
   // Case playback
@@ -819,6 +931,11 @@ module ltem_tb;
     skip_to = 0;
     zero_check = 0;
     stopped_check = 0;
+    no_segment_check = 0;
+    input_mode = INPUT_CADENCE;
+    input_pattern = 0;
+    clear_ring_content();
+    ring_content_check = 1;
     session_active = 1;
   endtask
 
@@ -1304,6 +1421,7 @@ module ltem_tb;
     int start;
     reset_all();
     start_case("segments", 1);
+    input_mode = INPUT_JITTER;
     finish_case();
     check_events_clear(EVENT_OVERFLOW | EVENT_WRITE_ERROR | EVENT_READ_ERROR, "the segment switches");
     compare_end = 0;
@@ -1338,6 +1456,56 @@ module ltem_tb;
     ahb_check(REG_STATUS, 32'h1, 32'h3);
     ahb_check(REG_EVENTS, EVENT_LOADED, EVENT_LOADED | EVENT_LATE);
     ahb_write(REG_SEGMENT, base);
+    commits_across_stops();
+  endtask
+
+  // Commits pending across a stream stop
+  // The stop comes up to six hclk cycles after the commit, while clk_dsp takes the request and works out the load
+  // period, and once 30 cycles after with N0 ahead, when both legs are armed. The set must stay pending and load at
+  // its N0 in the next stream. Each stream has passed period 200 by the next commit, so a set taken before the stop
+  // would be late.
+  task automatic commits_across_stops();
+    ahb_item_t items [$];
+    logic [31:0] read_data [$];
+    bit errors [$];
+    int gaps [$];
+    int start;
+    gaps = '{0, 0, 0, 0, 1, 1, 2, 4, 6, 30};
+    foreach (gaps[attempt]) begin
+      start = gaps[attempt] < 30 ? 200 : 400;
+      ahb_write(REG_EVENTS, 32'hFF);
+      ahb_write(REG_SEG_START_LO, 32'(start));
+      end_session();
+      u_memory.flush_allowed = 1;
+      items.delete();
+      items.push_back(item(REG_SEG_COMMIT, 1, 32'd1));
+      for (int i = 0; i < gaps[attempt]; i++) begin
+        items.push_back(item(REG_ID, 0, 32'd0));
+        items[items.size() - 1].select = 0;
+      end
+      items.push_back(item(REG_CONTROL, 1, 32'd0));
+      repeat ($urandom_range(3)) @(posedge hclk);
+      ahb_sequence(items, read_data, errors);
+      if (errors[0] || errors[items.size() - 1])
+        fail($sformatf("commit and stop %0d hclk cycles apart got ERROR", gaps[attempt]));
+      poll_status(STATUS_RUNNING, 0, 5000.0, "stream stopped after a commit");
+      ahb_check(REG_STATUS, 32'h2, 32'h3);
+      wait_memory_idle(20000.0);
+      u_memory.flush_allowed = 0;
+      ahb_check(REG_STATUS, 32'h2, 32'h3);
+      ahb_check(REG_EVENTS, 32'd0, EVENT_LOADED | EVENT_LATE);
+
+      // Next stream: still pending near period 40, loaded by period N0 + 20 and not late
+      ahb_write(REG_CONTROL, 32'd1);
+      poll_status(STATUS_RUNNING, 1, 5000.0, "stream restarted with a commit pending");
+      wait_ns(4000.0);
+      ahb_check(REG_STATUS, 32'h3, 32'h3);
+      ahb_check(REG_EVENTS, 32'd0, EVENT_LOADED | EVENT_LATE);
+      wait_ns(real'(start + 20) * 8.0 * dsp_period - 4000.0);
+      ahb_check(REG_STATUS, 32'h1, 32'h3);
+      ahb_check(REG_EVENTS, EVENT_LOADED, EVENT_LOADED | EVENT_LATE);
+    end
+    $display("commits pending across %0d stream stops loaded at their N0 after each restart", gaps.size());
   endtask
 
   task automatic test_stall();
@@ -1381,6 +1549,84 @@ module ltem_tb;
     check_events_clear(EVENT_OVERFLOW | EVENT_UNDERRUN, "clearing them after recovery");
     finish_case();
     check_events_clear(EVENT_OVERFLOW | EVENT_UNDERRUN | EVENT_WRITE_ERROR | EVENT_READ_ERROR, "the end of recovery");
+    stop_stream();
+    deep_overflow();
+  endtask
+
+  // Wait until each leg has written every complete burst of its inputs, then check that no further burst comes
+  task automatic wait_inputs_written(string what);
+    realtime deadline;
+    longint complete;
+    complete = inputs_taken / 16;
+    deadline = $realtime + 600000.0;
+    while ((bursts_sent[0] < complete || bursts_sent[1] < complete) && $realtime < deadline)
+      @(negedge clk_mem);
+    wait_memory_idle(20000.0);
+    wait_ns(5000.0);
+    if (bursts_sent[0] != complete || bursts_sent[1] != complete)
+      fail($sformatf("%s: %0d uplink and %0d downlink bursts written for %0d inputs, expected %0d each", what,
+                     bursts_sent[0], bursts_sent[1], inputs_taken, complete));
+  endtask
+
+  // Overflow far past the write staging depth
+  // With the memory stalled, both legs take a sample in every cycle until the backlog of samples not yet exposed to
+  // clk_mem is well over 1024. Afterwards every complete burst of positions up to the last input is written once and
+  // no later one, and samples at the normal rate are stored again. No segment is loaded, so outputs stay zero.
+  task automatic deep_overflow();
+    logic [39:0] up_base;
+    logic [39:0] dn_base;
+    logic [31:0] events;
+    longint checked_before;
+    up_base = 40'h00_0200_0000;
+    dn_base = 40'h7F_FFF0_0000;
+    u_memory.aw_ready_percent = 100;
+    u_memory.w_ready_percent = 100;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 8;
+    u_memory.forget_request = 1;
+    u_memory.ring_base_0 = up_base;
+    u_memory.ring_base_1 = dn_base;
+    u_memory.ring_size = 40'd4 << 16;
+    u_memory.ring_check = 1;
+    begin_session();
+    compare_end = 0;
+    no_segment_check = 1;
+    input_pattern = 1;
+    input_mode = INPUT_JITTER;
+    ahb_write(REG_EVENTS, 32'hFF);
+    ahb_write(REG_RING_LOG2, 32'd16);
+    ahb_write(REG_UP_RING_BASE_LO, up_base[31:0]);
+    ahb_write(REG_UP_RING_BASE_HI, 32'(up_base[39:32]));
+    ahb_write(REG_DN_RING_BASE_LO, dn_base[31:0]);
+    ahb_write(REG_DN_RING_BASE_HI, 32'(dn_base[39:32]));
+    ahb_write(REG_CONTROL, 32'd1);
+    wait_for_period(300, "uneven inputs before the stall");
+
+    // Stall with a sample in every cycle
+    u_memory.stall = 1;
+    input_mode = INPUT_BACK_TO_BACK;
+    repeat (2400) @(posedge clk_dsp);
+    input_mode = INPUT_NONE;
+    $display("memory stalled for 2400 cycles of back-to-back inputs, %0d inputs in all", inputs_taken);
+    u_memory.stall = 0;
+    wait_inputs_written("after the deep overflow");
+    ahb_read(REG_EVENTS, events);
+    if ((events & 32'h3F) != EVENT_OVERFLOW)
+      fail($sformatf("EVENTS %h after the deep overflow, expected both overflow bits alone", events));
+    ahb_write(REG_EVENTS, EVENT_OVERFLOW);
+
+    // Samples at the cadence are stored again
+    checked_before = ring_words_checked;
+    input_mode = INPUT_CADENCE;
+    wait_for_period(up_period + 300, "inputs after the deep overflow");
+    input_mode = INPUT_NONE;
+    wait_inputs_written("after the recovery");
+    if (ring_words_checked - checked_before < 2 * 288)
+      fail($sformatf("only %0d ring words checked after the deep overflow", ring_words_checked - checked_before));
+    check_events_clear(32'h3F, "the recovery from the deep overflow");
+    $display("deep overflow: %0d inputs, %0d ring words checked, %0d positions possibly lost", inputs_taken,
+             ring_words_checked, maybe_lost.size());
+    stop_stream();
   endtask
 
   task automatic test_dsp_down();
