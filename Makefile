@@ -148,7 +148,7 @@ include model/model.mk
 
 # Lock, design, bench and mutants in one run
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps in every mode and corner, on the placed database
 early: $(FLOW_RESULTS)/3_place.odb

@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. Each finding below comes with
 a concrete failing case. R1 to R11 came from the review of the plan, and S1 to
-S5 from the second review of the stream, segment and handshake rules. None of
+S5 from the second review of the stream, segment and handshake rules. L1 and
+L2 were found later, by a global route and by a bench seed. None of
 the fixes eases a requirement. The bench runs are named by their ``+test``
 argument. In the status column, passes means that the run passes on the RTL
 at 8 taps, and planned means that the run is not yet made.
@@ -187,6 +188,29 @@ at 8 taps, and planned means that the run is not yet made.
        stops the stream.
      - bench ``coef_live``
      - passes
+   * - L1
+     - high
+     - Run 8 routed run 5's placement globally and overflowed 26,421 times,
+       16,312 of them over the south macro row. The SRAMs block met1, met2
+       and met4, so routes from the 42% filled south channel and the strip
+       above the north staging macros reach the band only through the gaps
+       beside the macros, about 220 um of the row.
+     - Partial placement blockages of 20% over both outer strips during
+       global placement, and a target density of 0.66 so that the band takes
+       the rest. The region budget is restated for this.
+     - global route of run 11; floorplan check
+     - see the run table
+   * - L2
+     - high
+     - The AHB reset run with seed 2 asserts hresetn while a downlink read
+       burst is about to go out. The ring bases return to 0 at once, before
+       clk_mem sees the stop, and the burst is read at 0x2C0, outside the
+       ring.
+     - The AXI4 master takes RING_LOG2 and the ring bases only while no
+       stream is active, so a stream keeps its rings until it has drained.
+     - bench ``reset_ahb`` with seeds 2 to 5 as an extra bench in
+       signoff/ltem.toml
+     - passes (seeds 2 to 8 were run by hand)
 
 The latency bound of 23 cycles holds at every legal tap count because the
 newest sample always takes the last multiply step. The first synthesis gave

@@ -299,17 +299,19 @@ proc density {x0 y0 x1 y1} {
     return [expr {100.0 * $cells / $free}]
 }
 
+# Region budget: the outer strips are kept for wiring, since routes from them cross a macro row
+# only through the gaps, so the band takes the rest of the logic
 check band_density {
     set bottom [tcl::mathfunc::max {*}[lmap inst [dict get $rows south] {[$inst getBBox] yMax}]]
     set top [tcl::mathfunc::min {*}[lmap inst [dict get $rows north] {[$inst getBBox] yMin}]]
     set percent [density [$core xMin] $bottom [$core xMax] $top]
-    list [expr {$percent <= 60.0}] [format "%.1f%% (at most 60) between y %.1f and %.1f um" $percent [um $bottom] [um $top]]
+    list [expr {$percent <= 64.0}] [format "%.1f%% (at most 64) between y %.1f and %.1f um" $percent [um $bottom] [um $top]]
 }
 
 check channel_density {
     set top [tcl::mathfunc::min {*}[lmap inst [dict get $rows south] {[$inst getBBox] yMin}]]
     set percent [density [$core xMin] [$core yMin] [$core xMax] $top]
-    list [expr {$percent <= 60.0}] [format "%.1f%% (at most 60) below y %.1f um" $percent [um $top]]
+    list [expr {$percent <= 25.0}] [format "%.1f%% (at most 25) below y %.1f um" $percent [um $top]]
 }
 
 # Pin sides and layers
