@@ -783,8 +783,7 @@ logic uses:
                                    u_dn_write_ram and u_dn_read_ram unmirrored, dout1 facing
                                    the band.
    South channel, at least 80 um   Port 0 wiring of the south staging macros and the south
-                                   pins. The placer puts the reset synchronizers, the clock
-                                   controllers and part of the register file here.
+                                   pins, with their drivers. Placement is held to 20% here.
    ==============================  ===========================================================
 
 A coefficient macro needs 60 um beside it for its side pins. The two staging
@@ -806,18 +805,18 @@ that grid. A row is laid out across the core as follows:
    Write staging macro         479.78
    Gap                         44.62       40
    Read staging macro          479.78
-   East edge                   46.46       40
-   Core width                  1,823.44    1,810.26
+   East edge                   47.38       40
+   Core width                  1,824.36    1,810.26
    ==========================  ==========  ========
 
 Note that the row takes almost the whole core width, so a larger tap count
 needs a new row plan.
 
-From the south, the core height of 1,449.76 um is made up of the channel
+From the south, the core height of 1,452.48 um is made up of the channel
 (83.78 um up to the staging macros), the south row (418.20 um up to the top of
-its coefficient macro), the band (485.70 um) and the north row (462.06 um from
-the bottom of its staging macros). The north coefficient macro stands 2.48 um
-below the core edge and the north staging macros 64.58 um. Top edges sit
+its coefficient macro), the band (485.70 um) and the north row (464.80 um from
+the bottom of its staging macros). The north coefficient macro stands 5.20 um
+below the core edge and the north staging macros 67.30 um. Top edges sit
 0.8 um above a multiple of 6.9 um. Rows beside macros are at least 14 um tall
 or left empty, and soft blockages keep logic out of the gaps between the
 macros of a row. The unused port 1 pins of the coefficient macros are tied
@@ -839,36 +838,38 @@ The block pins are placed by interface:
 Region budget
 -------------
 
-Every region is budgeted from the scan-inserted count at no more than about
-60% placed density before the clock tree. Placed density is the cell area in a
-region over the region's area less the macro footprints. The figures below
-come from the placement run in ``build/flow8``, made on commit 6f7de82 with
-the six-macro version of the macro placement script (``flow/macro_place.tcl``).
-The densities are those printed by the
-floorplan check (``scripts/check_floorplan.tcl``) for that run.
+Routes from the south channel and from the strip above the north staging
+macros reach the band only through the gaps beside the macros, because the
+SRAMs block met1, met2 and most of met4. These two outer strips are therefore
+kept for the pin wiring and the staging macros' port 0 nets, and the band takes
+the rest of the logic. During global placement a partial blockage of 20% lies
+over each outer strip. It is removed before legalization, which would treat
+it as a full blockage. The band is budgeted at no more than 64% placed density
+and the south channel at no more than 25%. Placed density is the cell area in
+a region over the region's area less the macro footprints. The figures below
+come from the placement of run 11 (``make place``) and are printed by the
+floorplan check (``scripts/check_floorplan.tcl``).
 
-.. table:: Area and region budget, placement run
+.. table:: Area and region budget, run 11
 
    ===========================================  ==============================================
    Figure                                       Value
    ===========================================  ==============================================
-   Scan-inserted cell area, without taps        568,572 um2
    Macro area                                   1,331,927 um2
-   Core area from the formula                   2,643,296 um2
-   Core, rounded to whole rows and sites        1,823.44 x 1,449.76 um (2,643,550 um2)
-   Die                                          1,854.00 x 1,483.20 um
-   Utilization entering placement, taps in      44.9% (588,981 um2 of cells)
-   Band, y 518.3 to 1,004.0 um, no macro        1,823.44 x 485.70 um (0.886 mm2)
-   Band placed density                          57.9% (about 512,700 um2)
-   South channel, below y 100.1 um              1,823.44 x 83.78 um (0.153 mm2)
-   South channel placed density                 38.8% (about 59,300 um2)
-   Placed cells in the rows, beside the macros  62,479 um2
-   Placed cells in all, after resizing          634,490 um2 (48.4% of the free core)
+   Core, rounded to whole rows and sites        1,824.36 x 1,452.48 um (2,649,846 um2)
+   Die                                          1,855.00 x 1,484.00 um
+   Utilization entering placement, taps in      44.9% (591,335 um2 of cells)
+   Band, y 518.3 to 1,004.0 um, no macro        1,824.36 x 485.70 um (0.886 mm2)
+   Band placed density                          62.0%
+   South channel, below y 100.1 um              1,824.36 x 83.78 um (0.153 mm2)
+   South channel placed density                 11.7%
+   Placed cells in all, after resizing          624,815 um2 (47.4% of the free core)
    ===========================================  ==============================================
 
-The band is the tightest region, with 2.1 points left under the budget, and
-hold repair and the clock tree will add to it. The channel, at 38.8%, has
-room for units that the band must give up.
+A placement with the outer strips open (run 5) left the band at 56.4% and the
+channel at 41.7%, and its global route overflowed 26,421 times over the south
+macro row. With the blockages the same routing settings gave 3,105 overflows
+after three iterations, mostly at the mouths of the west and east gaps.
 
 Power grid
 ----------

@@ -84,6 +84,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LTEM_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LTEM_FLOW)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# A residue of overflow at the gap mouths goes on to the detailed router, which sees the real
+# tracks there; the final figure is recorded with the run
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
