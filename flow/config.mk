@@ -87,7 +87,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # clkbuf_2 stages ahead of the test_clk branches to the clk_mem and hclk trees, so that the three trees' sinks
 # meet test_clk together in shift
 export LTEM_PADS_CLK_MEM = 2
-export LTEM_PADS_HCLK = 5
+export LTEM_PADS_HCLK = 3
 
 # Global route
 # flow/global_route.tcl replaces the stock stage, so that every incremental route may keep a congestion
