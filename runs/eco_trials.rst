@@ -104,3 +104,24 @@ The router therefore does not take a routed database back cleanly in a new sessi
 detailed-route session (``SKIP_ANTENNA_REPAIR_POST_DRT = 0``, up to three rounds), which is the flow's own path,
 were tried on run 14's global route (``route_run14.rst``). Slew, capacitance and hold after routing stay open until the ECO's repairs run in the
 routing session too (``POST_DETAIL_ROUTE_TCL``), which was not tried in this pass.
+
+One session, on run 15
+----------------------
+
+A second form followed the recipe of doing every step in one session: run 15's final database and sign-off's
+extracted parasitics at ss and ff, fillers removed, ``global_route -start_incremental``, ``repair_design`` with 10%
+margins, legalization of the new and resized cells only (the rest locked), the wires of every net on a changed cell
+destroyed, ``global_route -end_incremental`` and ``detailed_route`` bounded at eight iterations, 6 threads. The script
+stood in a scratch folder and is not committed.
+
+- ``repair_design`` found 291 slew, 5 capacitance and 4 fanout misses on the extracted parasitics, resized 227
+  cells and added 37 buffers; 264 cells changed and 638 nets lost their wires. This part took 18 s, and the
+  incremental global route two minutes.
+- Every detailed route stopped in its first iteration on ``DRT-1231`` (a pin without an access point), each time
+  on the RESET_B pins of one to six scan flops that the ECO had not touched: 6, 5, 1, 1 and 1 pins in five tries.
+  Destroying those nets' wires as well, and then the wires of every net on a cell within 3 um of a changed cell
+  (5,113 more nets), moved the stop to the next such pin. The try with the neighbours' nets reached its second
+  iteration (36,629, 13,525, 11,134, 6,100 violations in its first four) before it stopped on one more RESET_B pin.
+  The loop was stopped after seven tries and about 80 minutes, to leave the cores to run 16's sign-off run.
+
+The ECO therefore still stays out of ``make gds``.

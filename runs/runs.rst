@@ -176,6 +176,18 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - 35 (kit deck)
      - 678,840
      - route_run15.rst, release_run15.rst, signoff_run15.rst, tree_step_report.rst, clock_levels_run15.rst
+   * - 16. Closure trial from run 15's placement: two-level tree, hclk test-clock padding 5, diodes with 30%
+       margin in five rounds, slew repair after the diodes
+     - ``582940d`` (scratch build from run 15's placed database; flow set back in ``8af9e81``)
+     - GDS and a sign-off run that is not recorded (FAIL: slack, record; OPEN: routing, antenna, drc, lvs,
+       electrical; 23 passed)
+     - -2.817 in func and capture at ss_100C_1v60 (one SRAM output path behind 26 repeaters)
+     - -2.817
+     - -0.147 in shift at ss (AHB inputs); func and capture +0.042 at ff_n40C_1v95
+     - 0 at the first global route; 180 router violations left at the bound of 20 iterations
+     - 51 (kit deck)
+     - 690,626
+     - route_run16.rst, dense_spot_attempts.rst, eco_trials.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

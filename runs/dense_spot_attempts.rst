@@ -1,0 +1,55 @@
+Room at the dense spot: attempts on run 15's floorplan
+======================================================
+
+Run 15 left every router violation in one spot of the band's south half (``runs/route_run15.rst``). The cell
+coverage below is counted in sliding 180 x 100 um windows (20 um steps, taps, fill and decaps left out), and in
+60 um tiles of row area where named. Each attempt ran in a scratch copy of the build from run 15's floorplan
+(``make cts`` or ``make route`` with 7 threads); none of the scratch builds is committed.
+
+Where the area is
+-----------------
+
+Run 15's database after global route holds 678,836 um2 of cells in 1,107,819 um2 of rows (61%). The band carries
+nearly all of it; the strips along the north and south edges stand at 13 to 20% in 100 um tiles, and the band's west
+half at 55 to 65%, against 70 to 81% in its south and east parts after the tree. Global placement reports a
+minimum feasible density of 0.68 (``GPL-0302``: the cells' area, with 66,228 um2 of pin-density allowance, over the
+free area), and the timing-driven passes raise its target to 0.716.
+
+In run 15's tree-step database the densest window (x 960, y 560 um) reaches 87.8%, with 2,162 um2 of clock gate
+copies (``sdlclkp_4``, 12% of the window) and 520 um2 of hold buffers. In one 60 um tile of that spot
+(x 960-1020, y 600-660 um) 59 scan flops (1,846 um2) and 21 gate copies (473 um2) stand with the register file's
+logic. The 96 gate copies of the window drive 2.8 registers each on average (41 drive two, 12 one): the registers of
+one enable lie spread over the band, and the copies split them into groups of at most eight within 40 um.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - A, B
+     - ``PLACE_DENSITY`` 0.55 and 0.50 instead of 0.66
+     - no effect: the placer raised both to its minimum of 0.68 (``GPL-0302``), and the placed database was byte
+       for byte run 15's (sha1 ``f49cfade...``)
+   * - C
+     - gate copies of up to 16 sinks instead of 8
+     - 876 instead of 962 copies on clk_dsp; the densest window 85.6%; clk_dsp insertion 3.968 ns against 3.845 ns
+       (placement parasitics, ``scripts/clock_insertion.sh``): rejected
+   * - Y
+     - routability-driven global placement with ``-routability_max_density 0.80``
+     - the placer reverted to its first routability iteration with no inflation (``GPL-0089``, ``GPL-1012``
+       inflation 0.00): the same placement as before; stopped
+   * - tiles
+     - less met1 and met2 (0.5 and 0.4) for through routes in the 22 tiles of 60 um over 80% coverage
+       (``set_global_routing_region_adjustment``)
+     - the first global route reported 14.2 million tracks of resource against 0.98 million without the
+       adjustment, 903 overflows against 76 and 8.6% more wire; taken out before the detailed route
+   * - Z
+     - the leaf gates copied before global placement, on the positions of the placement without pins, so that
+       the placer makes room for the copies
+     - 877 copies before placement, and the tree step still had to copy 789 more, since the final placement spread
+       the groups again; 390 hold endpoints (381 buffers) at the tree step against 121; the densest window 88.2%
+       against 85.0%; clk_dsp 4.157 ns: rejected

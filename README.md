@@ -86,13 +86,30 @@ figure.
 
 SRAM timing and power come from typical-only views, so every figure that involves an SRAM is an estimate.
 
+Run 16 ([runs/route_run16.rst](runs/route_run16.rst)) was a closure trial on run 15's placement with the flow of
+commit `582940d`: a tree of two levels, a fifth test-clock stage on the hclk branch, heavier diode repair and a
+second slew repair after the diodes. Its sign-off run, which is not recorded, ends in `SIGNOFF FAIL`: slew misses
+at ss fell from 1,821 to 149 pins, antenna nets from 147 to 134, LVS shorts from 19 to 13, and clk_mem met its cap
+in func (3.100 ns) and hclk its skew (0.441 ns); but setup failed by 2.817 ns on one SRAM output path behind 26
+repeaters from the second slew repair, shift hold failed at the AHB inputs by up to 0.147 ns, and the router left
+180 violations (51 DRC results), 70 of them at a second spot crowded with diodes. The flow was set back to run 15's
+settings (commit `8af9e81`), so the recorded run, the targets above and `signoff/pending` remain run 15's. Five
+attempts to give the dense spot room before the tree (lower placement density, larger gate groups, routability-driven
+placement, less routing resource in dense tiles, gate copies before placement) did not lower it
+([runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)): the placer cannot go below a density of 0.68 in the
+rows that the frozen outline leaves, and the band's cells after the tree, hold repair and diodes reach 85 to 93% in
+its densest tiles.
+
 Open items, in the order of the next work:
 
-- The dense spot in the band's south half (x 800 to 1,100 um, y 500 to 700 um): room there before the tree, by a
-  lower placement density or padding over the window, or fewer leaf gate copies there. It holds every router
-  violation of runs 14 and 15, the DRC and LVS results and the worst slew and capacitance misses.
-- Antennas: diodes at global route took the antenna nets from 842 to 147 but put 6,023 cells into that spot. The
-  next route repairs antennas with the spot relieved, and the remaining nets after detailed routing.
+- The dense spot in the band's south half (x 800 to 1,100 um, y 500 to 700 um) holds every router violation of
+  runs 14 to 16. Five attempts at placement and the tree did not lower it; what is left is fewer cells in the band
+  (fewer leaf gate copies by a different grouping, fewer hold buffers) or per-cell padding of the register file's
+  flops in global placement, both untried.
+- Slew: keep the repair after the diodes (run 16: 149 pins at ss against 1,821) and follow it with a setup repair;
+  set the hclk test-clock stages back to three or four.
+- Antennas: heavier diode repair at global route gained little (147 to 134 nets) and crowded a second spot; the
+  remaining nets need a repair after detailed routing, which needs the ECO reroute.
 - Clock insertion: the tree step's own insertion table timed clock nets without their wires, 2.180 ns against
   3.845 ns for clk_dsp on run 15's tree ([runs/tree_step_report.rst](runs/tree_step_report.rst)). Five tree-level
   trials on run 15's placement ([runs/clock_levels_run15.rst](runs/clock_levels_run15.rst)) bring clk_mem under
@@ -100,8 +117,9 @@ Open items, in the order of the next work:
   1.4 ns before the tree.
 - Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone
   broke the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake.
-- The ECO stage on the routed database (`make eco-trial`) is still outside `make gds`, because its reroute in a new
-  session did not converge on run 13 ([runs/eco_trials.rst](runs/eco_trials.rst)).
+- The ECO stage on the routed database (`make eco-trial`) is still outside `make gds`: its reroute in a new
+  session did not converge on run 13, and a one-session form on run 15 stopped in every try on a scan flop's RESET_B
+  pin without an access point (`DRT-1231`), a new pin each time ([runs/eco_trials.rst](runs/eco_trials.rst)).
 
 Known weaknesses: the hand-off Liberty views hold only the latest clock-to-output arrival, so they are optimistic
 for hold at the outputs, and setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
