@@ -61,3 +61,10 @@ Consequences
   waits for the next run from the tree stage and was not made in run 15.
 - The next clock work is in the tree's levels: shorter spans per buffer or more buffers per level, judged on B's
   figures.
+
+Run 16 moved the estimate ahead of the table (``read_sdc``, ``estimate_parasitics -placement``, then the table, in
+``flow/cts_post.tcl`` of commit ``582940d``). The table then read clk_dsp 3.719 and clk_mem 2.883 ns on that run's
+two-level tree, the figures that the scratch measurement of ``runs/clock_levels_run15.rst`` gave for the same tree.
+An estimate before ``read_sdc`` does not serve: the clocks are still ideal then, the resizer leaves their nets out,
+and the table and the repair after it both saw clock nets without wires. The change went back with the rest of run
+16's flow (``runs/route_run16.rst``) and comes again with the next tree run.
