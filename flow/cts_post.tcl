@@ -11,7 +11,8 @@ source $::env(LTEM_FLOW)/clock_report.tcl
 repair_timing_helper
 
 source $::env(LTEM_FLOW)/tie_padding.tcl
-detailed_placement
+source $::env(LTEM_FLOW)/dense_padding.tcl
+ltem_dense_legalize
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
