@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macro_place.tcl flow/pins.tcl \
 	flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
 	flow/place_report.tcl
-CTS_INPUTS = flow/cts_post.tcl flow/clock_report.tcl flow/tie_padding.tcl flow/clock_trunk.tcl flow/dense_padding.tcl
+CTS_INPUTS = flow/cts_post.tcl flow/clock_report.tcl flow/tie_padding.tcl flow/clock_trunk.tcl
 GRT_INPUTS = flow/global_route.tcl flow/tie_padding.tcl
 ROUTE_INPUTS = flow/tie_padding.tcl
 FINAL_INPUTS = flow/unique_names.tcl

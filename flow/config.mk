@@ -84,10 +84,6 @@ export PRE_CTS_TCL = $(LTEM_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(LTEM_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# The tree step's legalization gives a free site to the right of each cell where the cells cover more than this
-# much of the rows within 60 um (flow/dense_padding.tcl)
-export LTEM_DENSE_COVER = 0.75
-
 # clkbuf_2 stages ahead of the test_clk branches to the clk_mem and hclk trees, so that the three trees' sinks
 # meet test_clk together in shift
 export LTEM_PADS_CLK_MEM = 2
