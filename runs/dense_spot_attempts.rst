@@ -53,3 +53,20 @@ Attempts
      - 877 copies before placement, and the tree step still had to copy 789 more, since the final placement spread
        the groups again; 390 hold endpoints (381 buffers) at the tree step against 121; the densest window 88.2%
        against 85.0%; clk_dsp 4.157 ns: rejected
+   * - F
+     - one free site to the right of every cell whose 60 um neighbourhood has over 75% of its rows covered, at the
+       tree step's legalization and at every legalization of the global-route stage (the padded set only grows)
+     - at the tree step 11,135 cells padded; in the spot's window (x 900 to 1,100 um, y 520 to 660 um) 710 of
+       2,237 neighbouring pairs abut, against 1,382 of 2,260 without; at global route the diodes took the gaps, the
+       padded set grew to 23,330 cells, and legalization then moved cells by up to 439 um (186,094 um in all):
+       -27.4 ns of setup slack entering the setup repair after the diodes. Stopped
+   * - G (run 17b)
+     - the padding of F at the tree step's legalization only (commit ``4e683c4``)
+     - after the tree 710 of 2,237 pairs abut and the densest window stands at 86.8% (88.1% in run 17); after
+       global route 1,433 of 2,401 abut (run 17: 1,601 of 2,378) and the densest window is 91.4% (90.8%), since the
+       slew buffers, hold buffers and diodes of that stage go into the gaps. The router's result is in
+       ``runs/route_run17.rst``
+
+Attempts F and G counted abutting pairs with a script in a scratch folder (cells sorted by row inside the window,
+fill and decap left out), which is not committed. Neither attempt lowers the cover: padding only moves the gaps, and
+the global-route stage adds about 5 points of cover to the spot whatever the tree step left there.

@@ -125,3 +125,25 @@ stood in a scratch folder and is not committed.
   The loop was stopped after seven tries and about 80 minutes, to leave the cores to run 16's sign-off run.
 
 The ECO therefore still stays out of ``make gds``.
+
+One session, on run 15, again
+-----------------------------
+
+The one-session form above was run again with 4 threads beside run 17, each try from run 15's final database and
+sign-off's parasitics, with the same ``repair_design`` (264 cells changed) and ``detailed_route`` bounded at eight
+iterations. The scripts stood in a scratch folder and are not committed.
+
+- With one free site on each side of every new or resized cell at legalization, so that none abuts an unchanged
+  cell: the router stopped on ``DRT-1231`` at the RESET_B pins of five scan flops, all five in the list of the
+  earlier tries.
+- With ``pin_access`` run ahead of the detailed route: the same five pins.
+- With the wires of the reset nets of every flop on a rerouted net destroyed as well (114 nets): the first of the
+  five pins again.
+- With each failing flop moved one site away and padded, in a loop that added the failing flops of each try: six
+  tries, one new flop each time, ten in all; stopped.
+
+The pins without an access point are therefore a fixed set on ``sdfrtp_1`` flops that the ECO does not touch: eight
+of the ten abut a tap cell on their right edge in the routed database, and the original detailed route, whose pin
+access ran on the database before any routing, reported none of them. Neither the legalization of the ECO's cells
+nor the state of the reset nets' wires decides it. The ECO stays out of ``make gds``; the next form to try is the
+repair inside the detailed-route session (``POST_DETAIL_ROUTE_TCL``), where pin access is the route's own.

@@ -188,6 +188,18 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - 51 (kit deck)
      - 690,626
      - route_run16.rst, dense_spot_attempts.rst, eco_trials.rst
+   * - 17. Closure trial from run 15's placement: run 16's tree, hclk test-clock padding 3, run 15's diodes, slew
+       repair after the diodes followed by setup and hold repair
+     - ``a74c724`` (scratch build from run 15's placed database; flow set back in ``d0101c7``)
+     - GDS and a sign-off run that is not recorded (FAIL: slack, record; OPEN: routing, antenna, drc, lvs,
+       electrical; 22 passed)
+     - -0.252 in func and capture at ss_100C_1v60 (one endpoint behind a 779 fF routed net)
+     - -0.252
+     - -0.059 in capture at ss (one AHB input), -0.003 in shift at ff_n40C_1v95; func met
+     - 73 at the end of the global-route stage; 111 router violations left at the bound of 20 iterations
+     - 30 (kit deck)
+     - 682,780
+     - route_run17.rst, dense_spot_attempts.rst, eco_trials.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

@@ -100,26 +100,35 @@ placement, less routing resource in dense tiles, gate copies before placement) d
 rows that the frozen outline leaves, and the band's cells after the tree, hold repair and diodes reach 85 to 93% in
 its densest tiles.
 
+Run 17 ([runs/route_run17.rst](runs/route_run17.rst)) kept run 16's tree, went back to three hclk test-clock stages
+and run 15's diode settings, and followed the slew repair after the diodes with a setup and hold repair (flow of
+commit `a74c724`). Its sign-off run, which is not recorded, ends in `SIGNOFF FAIL` on slack: setup -0.252 ns at one
+endpoint behind a single routed net of 779 fF, capture hold -0.059 ns at one AHB input and shift hold -0.003 ns at ff.
+Against run 15 it cuts slew misses at ss from 1,821 to 285 pins, capacitance misses from 17 to 3, router violations
+from 145 to 111 (110 in the one spot), LVS shorts from 19 to 16 and DRC results from 35 to 30; antenna nets stay at
+147; clk_mem meets its cap in func (3.024 ns) and hclk in shift (3.991 ns), while clk_dsp stays over (3.938 ns).
+Since it misses setup and hold, which run 15 meets, the flow was set back to run 15's settings (commit `d0101c7`).
+Run 17b added a free site beside each cell in the crowded tiles at the tree step's legalization; the global-route
+stage filled most of those gaps again (attempts F and G in
+[runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)).
+
 Open items, in the order of the next work:
 
 - The dense spot in the band's south half (x 800 to 1,100 um, y 500 to 700 um) holds every router violation of
-  runs 14 to 16. Five attempts at placement and the tree did not lower it; what is left is fewer cells in the band
-  (fewer leaf gate copies by a different grouping, fewer hold buffers) or per-cell padding of the register file's
-  flops in global placement, both untried.
-- Slew: keep the repair after the diodes (run 16: 149 pins at ss against 1,821) and follow it with a setup repair;
-  set the hclk test-clock stages back to three or four.
-- Antennas: heavier diode repair at global route gained little (147 to 134 nets) and crowded a second spot; the
-  remaining nets need a repair after detailed routing, which needs the ECO reroute.
-- Clock insertion: the tree step's own insertion table timed clock nets without their wires, 2.180 ns against
-  3.845 ns for clk_dsp on run 15's tree ([runs/tree_step_report.rst](runs/tree_step_report.rst)). Five tree-level
-  trials on run 15's placement ([runs/clock_levels_run15.rst](runs/clock_levels_run15.rst)) bring clk_mem under
-  its cap (2.883 ns on placement parasitics) but not clk_dsp (3.719 ns), whose trunk and controller take about
-  1.4 ns before the tree.
+  runs 14 to 17. Seven attempts at placement, the tree and padding did not lower its cover; the global-route stage
+  adds about 5 points there whatever the tree step leaves. What is left is fewer cells in the band (fewer leaf gate
+  copies by a different grouping, fewer hold buffers) or a floorplan that gives the band more rows.
+- A repair after detailed routing: run 17's setup miss, its worst slew and its worst capacitance come from one routed
+  net, and 147 nets break the antenna rule after the router, against 12 in the global-route stage's check. The ECO stage in a new session stops on `DRT-1231` at a fixed
+  set of scan-flop RESET_B pins, eight of ten beside a tap cell, that the ECO does not touch
+  ([runs/eco_trials.rst](runs/eco_trials.rst)); the next form is the repair inside the detailed-route session.
+- Hold in capture and shift after run 17's tree: the tree step's repair saw 281 endpoints, and one AHB input and one
+  register pair stay open after routing.
+- Clock insertion: clk_dsp (3.938 ns in run 17) and the skew of the clk_dsp and hclk trees; clk_dsp's trunk and
+  controller take about 1.4 ns before the tree.
 - Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone
   broke the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake.
-- The ECO stage on the routed database (`make eco-trial`) is still outside `make gds`: its reroute in a new
-  session did not converge on run 13, and a one-session form on run 15 stopped in every try on a scan flop's RESET_B
-  pin without an access point (`DRT-1231`), a new pin each time ([runs/eco_trials.rst](runs/eco_trials.rst)).
+- The ECO stage on the routed database (`make eco-trial`) is still outside `make gds`, for the reason above.
 
 Known weaknesses: the hand-off Liberty views hold only the latest clock-to-output arrival, so they are optimistic
 for hold at the outputs, and setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
