@@ -291,7 +291,7 @@ at 8 taps, and planned means that the run is not yet made.
        capacitance and a buffer at each overloaded SRAM output in the ECO
        stage.
      - sign-off electrical and antenna
-     - open: run 15 buffers 66 SRAM outputs, repairs with 20% margin and inserts 6,023 diodes at global route; antenna nets fall from 842 to 147, but the router leaves 145 violations in one dense spot, whose detours give 1,821 slew and 17 capacitance misses at ss, and one SRAM output is at 34.0 fF (runs/route_run15.rst). Run 16, a trial with a second slew repair after the diodes, took the slew misses at ss to 149 pins but missed setup by 2.817 ns on one SRAM output path behind 26 repeaters, and was set back (runs/route_run16.rst)
+     - open: run 15 buffers 66 SRAM outputs, repairs with 20% margin and inserts 6,023 diodes at global route; antenna nets fall from 842 to 147, but the router leaves 145 violations in one dense spot, whose detours give 1,821 slew and 17 capacitance misses at ss, and one SRAM output is at 34.0 fF (runs/route_run15.rst). Run 16, a trial with a second slew repair after the diodes, took the slew misses at ss to 149 pins but missed setup by 2.817 ns on one SRAM output path behind 26 repeaters, and was set back (runs/route_run16.rst). Run 17 added a setup repair after that repair: 285 slew and 3 capacitance misses at ss, 147 antenna nets, setup -0.252 ns on one routed net of 779 fF; set back for its setup and hold misses (runs/route_run17.rst)
    * - K1
      - high
      - A trunk of 927 um (about 0.75 ns) put ahead of the same root, region
@@ -304,7 +304,7 @@ at 8 taps, and planned means that the run is not yet made.
        fixed levels with four root buffers beside the OR gate, which cost it
        0.26 to 0.30 ns. No gate level is removed.
      - clock-tree trials by stage at ss
-     - open: clk_dsp 4.023 ns routed in run 15; five level trials leave it at 3.719 ns or more on placement parasitics (runs/clock_levels_run15.rst); the two-level tree routed in run 16 gives 3.959 ns in func
+     - open: clk_dsp 4.023 ns routed in run 15; five level trials leave it at 3.719 ns or more on placement parasitics (runs/clock_levels_run15.rst); the two-level tree routed in run 16 gives 3.959 ns in func, and 3.938 ns in run 17 (runs/route_run17.rst)
    * - K2
      - medium
      - Rooting clk_mem at a central hub moves it away from its sinks, east
@@ -312,7 +312,7 @@ at 8 taps, and planned means that the run is not yet made.
      - clk_mem's controller stands at the centroid of its own sinks, (1681,
        719) um in the east band.
      - clock-tree trials at ss
-     - open: clk_mem 3.314 ns routed in run 15 (3.312 in run 14, 3.434 in run 13); the two-level tree routed in run 16 meets the cap in func (3.100 ns) but not in shift (4.036 ns on test_clk), and run 16's flow was set back for its setup and hold misses (runs/route_run16.rst)
+     - open: clk_mem 3.314 ns routed in run 15 (3.312 in run 14, 3.434 in run 13); the two-level tree routed in run 16 meets the cap in func (3.100 ns) but not in shift (4.036 ns on test_clk), and run 16's flow was set back for its setup and hold misses (runs/route_run16.rst); run 17 meets it in func (3.024 ns), not in shift (3.966 ns), and was set back for setup and hold misses (runs/route_run17.rst)
    * - K3
      - high
      - Matching the pin trunks aligns nothing in shift, where one test_clk

@@ -119,9 +119,10 @@ Open items, in the order of the next work:
   adds about 5 points there whatever the tree step leaves. What is left is fewer cells in the band (fewer leaf gate
   copies by a different grouping, fewer hold buffers) or a floorplan that gives the band more rows.
 - A repair after detailed routing: run 17's setup miss, its worst slew and its worst capacitance come from one routed
-  net, and 147 nets break the antenna rule after the router, against 12 in the global-route stage's check. The ECO stage in a new session stops on `DRT-1231` at a fixed
-  set of scan-flop RESET_B pins, eight of ten beside a tap cell, that the ECO does not touch
-  ([runs/eco_trials.rst](runs/eco_trials.rst)); the next form is the repair inside the detailed-route session.
+  net, and 147 nets break the antenna rule after the router, against 12 in the global-route stage's check. The ECO
+  stage in a new session stops on `DRT-1231` at a fixed set of scan-flop RESET_B pins, eight of ten beside a tap cell,
+  that the ECO does not touch ([runs/eco_trials.rst](runs/eco_trials.rst)); the next form is the repair inside the
+  detailed-route session.
 - Hold in capture and shift after run 17's tree: the tree step's repair saw 281 endpoints, and one AHB input and one
   register pair stay open after routing.
 - Clock insertion: clk_dsp (3.938 ns in run 17) and the skew of the clk_dsp and hclk trees; clk_dsp's trunk and
