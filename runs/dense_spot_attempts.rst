@@ -64,8 +64,8 @@ Attempts
      - the padding of F at the tree step's legalization only (commit ``4e683c4``)
      - after the tree 710 of 2,237 pairs abut and the densest window stands at 86.8% (88.1% in run 17); after
        global route 1,433 of 2,401 abut (run 17: 1,601 of 2,378) and the densest window is 91.4% (90.8%), since the
-       slew buffers, hold buffers and diodes of that stage go into the gaps. The router's result is in
-       ``runs/route_run17.rst``
+       slew buffers, hold buffers and diodes of that stage go into the gaps. The detailed router did worse than on
+       run 17: 671 violations after its 16th iteration against 241, and 76,129 in the first against 73,918
 
 Attempts F and G counted abutting pairs with a script in a scratch folder (cells sorted by row inside the window,
 fill and decap left out), which is not committed. Neither attempt lowers the cover: padding only moves the gaps, and

@@ -163,3 +163,13 @@ What run 17 shows
   but one in run 15's spot, against 145 in run 15.
 - clk_mem meets its cap in func (3.024 ns) and hclk in shift (3.991 ns); clk_dsp stays over (3.938 ns), and only
   clk_mem's skew improved.
+
+Run 17b
+-------
+
+Run 17b (commit ``4e683c4``, the same scratch start with 7 threads) padded 11,135 cells at the tree step. Its tree
+step and global-route stage gave the same kind of figures as run 17 (setup -0.36 ns at one endpoint and hold
++0.03 ns at the stage's end, 15 antenna nets in its check, 6,587 diodes), and the detailed router did worse in every
+iteration compared: 76,129 violations in the first against 73,918, and 671 after the 16th against 241. No sign-off
+run was made on it. The padding at the tree step is therefore not kept (attempt G in
+``runs/dense_spot_attempts.rst``).
