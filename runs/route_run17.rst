@@ -72,6 +72,14 @@ Stages
      - 135 minutes, 7 threads
      - 165 minutes, 7 threads, beside run 17b and the ECO trial
 
+.. figure:: ltem_placed_run17.png
+
+   Run 17 as routed, drawn by ``scripts/clock_picture.py placement`` from ``scripts/clock_tree_dump.tcl`` on its
+   final database, without fill or power grid: the six SRAMs in blue, the logic density in grey, registers coloured
+   by unit as in the README's picture of run 15, the trunks and test_clk branches in purple, and the root nets of the
+   two-level tree in dark grey, which run from the eight root buffers beside each root cell to taps across the band
+   and into the outer strips. The bar in the lower left is 500 um.
+
 Sign-off run on run 17
 ----------------------
 
