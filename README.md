@@ -109,8 +109,8 @@ from 145 to 111 (110 in the one spot), LVS shorts from 19 to 16 and DRC results 
 147; clk_mem meets its cap in func (3.024 ns) and hclk in shift (3.991 ns), while clk_dsp stays over (3.938 ns).
 Since it misses setup and hold, which run 15 meets, the flow was set back to run 15's settings (commit `d0101c7`).
 Run 17b added a free site beside each cell in the crowded tiles at the tree step's legalization; the global-route
-stage filled most of those gaps again (attempts F and G in
-[runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)).
+stage filled most of those gaps again, and the router did worse (671 violations after 16 iterations against 241;
+attempts F and G in [runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)).
 
 Open items, in the order of the next work:
 
