@@ -39,7 +39,7 @@ PLACE_INPUTS = flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.
 	flow/place_report.tcl
 CTS_INPUTS = flow/cts_post.tcl flow/clock_report.tcl flow/tie_padding.tcl flow/clock_trunk.tcl
 GRT_INPUTS = flow/global_route.tcl flow/tie_padding.tcl
-ROUTE_INPUTS = flow/tie_padding.tcl
+ROUTE_INPUTS = flow/tie_padding.tcl flow/post_route.tcl
 FINAL_INPUTS = flow/unique_names.tcl
 
 # Lines of flow/config.mk under one stage heading; the lines above the first heading

@@ -95,12 +95,27 @@ export LTEM_PADS_HCLK = 3
 
 # Detailed route
 # The router stops early once it has no violation left. The bound of 20 iterations only stops a route that
-# doesn't converge. Diodes are not inserted here yet: a trial with three rounds of diodes inside this session
-# (SKIP_ANTENNA_REPAIR_POST_DRT = 0, MAX_REPAIR_ANTENNAS_ITER_DRT = 3) is recorded in runs/route_run14.rst, and
-# the router given a routed database in a new session did not converge (runs/eco_trials.rst).
+# doesn't converge. Diodes go in at global route (flow/global_route.tcl): a trial with three rounds of diodes
+# inside this session before any other repair (SKIP_ANTENNA_REPAIR_POST_DRT = 0, MAX_REPAIR_ANTENNAS_ITER_DRT = 3)
+# is recorded in runs/route_run14.rst, and the router given a routed database in a new session did not converge
+# (runs/eco_trials.rst). flow/post_route.tcl therefore repairs in this session, after the route: slew and
+# capacitance with 10% of each limit in hand, setup to zero, hold with the tree step's margin and, on the AHB
+# inputs, the capture-mode allowance below, then the incremental route and at most one round of diodes.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export LTEM_RCX_RULES = $(RCX_RULES)
+export LTEM_DONT_USE = $(DONT_USE_CELLS)
+export LTEM_PR_SLEW_MARGIN = 10
+export LTEM_PR_CAP_MARGIN = 10
+export LTEM_PR_HOLD_MARGIN = 0.05
+export LTEM_PR_HOLD_EXTRA = 0.15
+export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
+export LTEM_PR_HOLD_EXTRA_CLOCK = hclk
+export LTEM_PR_ANTENNA_ROUNDS = 1
+export LTEM_PR_ROUTE_TRIES = 4
+export LTEM_PR_DIODE_CELL = sky130_fd_sc_hd__diode_2
 
 # ECO on the routed database
 # Hold is repaired with the margin of the clock-tree stage, and no repair may take setup below zero. Rerouted

@@ -1,0 +1,286 @@
+# Repair after detailed routing, inside the detailed-route session
+#
+# Sourced as POST_DETAIL_ROUTE_TCL. A routed database read into a new session did not route again here: the router
+# stopped on pins without an access point (DRT-1231) on flops that the repair had not touched
+# (runs/eco_trials.rst). In the routing session the router keeps the pin access that it computed before the first
+# route and routes only what the repair changed.
+#
+# The steps: save the routed database, extract parasitics, repair slew, capacitance, setup and hold on them,
+# legalize the new and resized cells only, unroute the nets on every changed cell, route incrementally, then insert
+# antenna diodes and route again for a bounded number of rounds. The figures before and after are written to
+# reports/post_route_repair.rpt. ORFS sources this file inside a procedure: shared names carry '::'.
+
+set ::ltem_pr_report $::env(REPORTS_DIR)/post_route_repair.rpt
+set ::ltem_pr_started [clock seconds]
+
+proc ::ltem_pr_log {text} {
+    puts "post-route repair: $text"
+    set out [open $::ltem_pr_report a]
+    puts $out $text
+    close $out
+}
+
+proc ::ltem_pr_extract {name} {
+    # One extraction serves both corners: the rules file has one model
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(LTEM_RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+
+    # The resizer estimates the nets it changes from the placement. Left to the global route's parasitics, its setup
+    # repair stopped on a net missing from the global router's structures (GRT-0013) in a trial on a small block.
+    # The extracted parasitics then replace the estimate on every net they cover.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Worst slack at each corner, slew and capacitance misses, antenna nets
+proc ::ltem_pr_figures {label} {
+    set line "$label:"
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        append line [format " setup_%s %.3f hold_%s %.3f" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] $corner \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+    append line " slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+    append line " elapsed_s [expr {[clock seconds] - $::ltem_pr_started}]"
+    ::ltem_pr_log $line
+}
+
+proc ::ltem_pr_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+proc ::ltem_pr_changed {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Unroute the signal nets on the given cells, so that the router lays them afresh
+proc ::ltem_pr_unroute {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $nets]
+}
+
+proc ::ltem_pr_router_violations {} {
+    set file $::env(REPORTS_DIR)/5_route_drc.rpt
+    if {![file exists $file]} {
+        error "post-route repair: no router violation report $file"
+    }
+    set in [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# The cells named in a router error, read word by word as 'instance' or 'instance/pin'
+proc ::ltem_pr_insts_in {message} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach word [split $message " \t\n'\"()"] {
+        set name $word
+        while {$name ne ""} {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                dict set found $name $inst
+                break
+            }
+            set cut [string last / $name]
+            if {$cut < 0} {
+                break
+            }
+            set name [string range $name 0 [expr {$cut - 1}]]
+        }
+    }
+    return [dict values $found]
+}
+
+# Detailed route, again after a pin without an access point
+# A router given a routed database has stopped on DRT-1231 at pins of cells that the repair had not touched
+# (runs/eco_trials.rst). Each such stop unroutes the signal nets of the cells it names, and the route runs again,
+# at most LTEM_PR_ROUTE_TRIES times in all.
+proc ::ltem_pr_route {label} {
+    for {set try 1} {$try <= $::env(LTEM_PR_ROUTE_TRIES)} {incr try} {
+        if {![catch {detailed_route {*}$::all_args} message]} {
+            ::ltem_pr_log "$label: routed in try $try, router violations [::ltem_pr_router_violations]"
+            return
+        }
+        set insts [::ltem_pr_insts_in $message]
+        ::ltem_pr_log "$label: try $try stopped: $message"
+        if {![string match *DRT-1231* $message] || ![llength $insts]} {
+            error "$label: $message"
+        }
+        set nets [::ltem_pr_unroute $insts]
+        ::ltem_pr_log "$label: unrouted $nets nets on [join [lmap inst $insts {$inst getName}] {, }]"
+    }
+    error "$label: no route in $::env(LTEM_PR_ROUTE_TRIES) tries"
+}
+
+proc ::ltem_post_route_repair {} {
+    set block [ord::get_db_block]
+    set_dont_use $::env(LTEM_DONT_USE)
+    set_propagated_clock [all_clocks]
+
+    # The routed database before any change, for comparison and as a fallback
+    write_db $::env(RESULTS_DIR)/5_2_route_pre_repair.odb
+    file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_pre_repair.rpt
+    ::ltem_pr_log "router violations before repair: [::ltem_pr_router_violations]"
+    ::ltem_pr_log "antenna nets before repair: [check_antennas]"
+
+    ::ltem_pr_extract 5_2_route_pre_repair
+    ::ltem_pr_figures "extracted, before repair"
+    report_check_types -max_slew -max_capacitance -violators -max_count 20
+
+    # Layers and resources as in flow/global_route.tcl, for the incremental global route that follows the repairs
+    set_global_routing_layer_adjustment met1 0.3
+    set_global_routing_layer_adjustment met2 0.2
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.05
+    global_route -start_incremental
+    set before [::ltem_pr_snapshot]
+
+    # Reset nets stay as routed
+    # The pins without an access point in the earlier tries of a repair on a routed database were all RESET_B pins
+    # of scan flops that the repair had not changed (runs/eco_trials.rst). The reset nets, their drivers and the
+    # registers on them are therefore left as they are, so that no reset pin needs a new access.
+    set reset_nets [dict create]
+    set registers 0
+    set untouched {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                dict set reset_nets [$net getName] $net
+                if {![$inst isDoNotTouch]} {
+                    $inst setDoNotTouch 1
+                    lappend untouched $inst
+                }
+                incr registers
+            }
+        }
+    }
+    set drivers 0
+    foreach net [dict values $reset_nets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend untouched $net
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && ![[$iterm getInst] isDoNotTouch]} {
+                [$iterm getInst] setDoNotTouch 1
+                lappend untouched [$iterm getInst]
+                incr drivers
+            }
+        }
+    }
+    ::ltem_pr_log "reset nets left as routed: [dict size $reset_nets], with $drivers drivers and $registers reset pins"
+
+    # Slew and capacitance on the extracted parasitics, with the margins of the last repair at global route.
+    # New nets get the resizer's own estimate until the next extraction.
+    repair_design -slew_margin $::env(LTEM_PR_SLEW_MARGIN) -cap_margin $::env(LTEM_PR_CAP_MARGIN) -verbose
+    ::ltem_pr_figures "after repair_design"
+
+    # Setup, then hold. Setup may not go below zero for the hold repair.
+    # Buffer removal merges two nets, which the global router of this session does not hold (GRT-0013 in a trial on
+    # a small block), so the setup repair resizes, swaps, clones and buffers only.
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+    ::ltem_pr_figures "after setup repair"
+
+    # Hold on the AHB inputs in capture mode
+    # The mode SDCs reference a port's delays to the register whose clock arrival is nearest the clock's mean.
+    # In capture that clock is test_clk, reaching the hclk tree through the hclk mux, and its reference register
+    # is not func's: run 17 met hold on s_ahb_haddr[7] in func and missed it by 0.059 ns in capture at ss. This
+    # session holds the flow SDC only, so the AHB inputs' minimum delay is lowered here by the difference to be
+    # covered, and their paths get that much more hold repair. Their setup has over 10 ns to spare at 40 MHz.
+    # at_mean_arrival comes from the sign-off SDC helpers, which the flow SDC reads and the written SDC does not.
+    uplevel #0 [list source /opt/signoff/sdc.tcl]
+    set extra $::env(LTEM_PR_HOLD_EXTRA)
+    set ports [get_ports $::env(LTEM_PR_HOLD_EXTRA_PORTS) -filter "direction == input"]
+    if {![llength $ports]} {
+        error "post-route repair: no input port matches $::env(LTEM_PR_HOLD_EXTRA_PORTS)"
+    }
+    set reference [at_mean_arrival $::env(LTEM_PR_HOLD_EXTRA_CLOCK)]
+    set_input_delay {*}$reference -min [expr {-$extra}] $ports
+    repair_timing -hold -setup_margin 0 -hold_margin $::env(LTEM_PR_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+    set_input_delay {*}$reference -min 0.0 $ports
+    ::ltem_pr_figures "after hold repair ([llength $ports] inputs with $extra ns more hold in the repair)"
+
+    # The database keeps no mark of the repair
+    foreach object $untouched {
+        $object setDoNotTouch 0
+    }
+
+    # Legalize the new and resized cells only
+    set changed [::ltem_pr_changed $before]
+    set locked {}
+    set names [dict create]
+    foreach inst $changed {
+        dict set names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {400 200}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set changed [::ltem_pr_changed $before]
+
+    set nets [::ltem_pr_unroute $changed]
+    ::ltem_pr_log "changed cells: [llength $changed]; nets unrouted: $nets"
+
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
+    ::ltem_pr_route "route after the repair"
+
+    # Antenna diodes, each round followed by a route
+    set round 0
+    while {$round < $::env(LTEM_PR_ANTENNA_ROUNDS) && [check_antennas] > 0} {
+        incr round
+        repair_antennas $::env(LTEM_PR_DIODE_CELL) -iterations 1 -ratio_margin 10
+        ::ltem_pr_route "antenna round $round"
+    }
+    ::ltem_pr_log "antenna nets after $round rounds: [check_antennas]"
+
+    ::ltem_pr_extract 5_2_route_post_repair
+    ::ltem_pr_figures "extracted, after repair and routing"
+}
+
+file delete -force $::ltem_pr_report
+if {[catch {::ltem_post_route_repair} message]} {
+    # The routed database from before the repair stays in results/5_2_route_pre_repair.odb
+    ::ltem_pr_log "FAILED: $message"
+    error "post-route repair failed: $message"
+}
