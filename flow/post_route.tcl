@@ -167,10 +167,11 @@ proc ::ltem_post_route_repair {} {
     global_route -start_incremental
     set before [::ltem_pr_snapshot]
 
-    # Reset nets stay as routed
+    # Reset nets stay unbuffered
     # The pins without an access point in the earlier tries of a repair on a routed database were all RESET_B pins
-    # of scan flops that the repair had not changed (runs/eco_trials.rst). The reset nets, their drivers and the
-    # registers on them are therefore left as they are, so that no reset pin needs a new access.
+    # of scan flops that the repair had not changed (runs/eco_trials.rst). The reset nets are therefore not
+    # buffered. Cells are not marked: with the registers and the nets' drivers marked, repair_design stopped on a
+    # buffer that it could not put before a marked register's data pin (RSZ-3006, run 18b).
     set reset_nets [dict create]
     set registers 0
     set untouched {}
@@ -179,10 +180,6 @@ proc ::ltem_post_route_repair {} {
             set net [$iterm getNet]
             if {$net ne "NULL" && [[$iterm getMTerm] getName] in {RESET_B SET_B}} {
                 dict set reset_nets [$net getName] $net
-                if {![$inst isDoNotTouch]} {
-                    $inst setDoNotTouch 1
-                    lappend untouched $inst
-                }
                 incr registers
             }
         }
@@ -194,14 +191,12 @@ proc ::ltem_post_route_repair {} {
             lappend untouched $net
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT" && ![[$iterm getInst] isDoNotTouch]} {
-                [$iterm getInst] setDoNotTouch 1
-                lappend untouched [$iterm getInst]
+            if {[$iterm getIoType] eq "OUTPUT"} {
                 incr drivers
             }
         }
     }
-    ::ltem_pr_log "reset nets left as routed: [dict size $reset_nets], with $drivers drivers and $registers reset pins"
+    ::ltem_pr_log "reset nets not buffered: [dict size $reset_nets], with $drivers drivers and $registers reset pins"
 
     # Slew and capacitance on the extracted parasitics, with the margins of the last repair at global route.
     # New nets get the resizer's own estimate until the next extraction.
