@@ -101,6 +101,30 @@ proc ::ltem_pr_router_violations {} {
     return $count
 }
 
+# Wires with an extended end point
+# The router can misread such an existing wire when it reads a routed database again, join the extended point to the
+# next path and stop on a non-orthogonal wire (DRT-1010; run 13's ECO and run 18b in a new session). After such a
+# stop these wires are laid afresh along their guides.
+proc ::ltem_pr_unroute_extended {} {
+    set count 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                odb::dbWire_destroy $wire
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
 # The cells named in a router error, read word by word as 'instance' or 'instance/pin'
 proc ::ltem_pr_insts_in {message} {
     set block [ord::get_db_block]
@@ -123,23 +147,40 @@ proc ::ltem_pr_insts_in {message} {
     return [dict values $found]
 }
 
-# Detailed route, again after a pin without an access point
-# A router given a routed database has stopped on DRT-1231 at pins of cells that the repair had not touched
-# (runs/eco_trials.rst). Each such stop unroutes the signal nets of the cells it names, and the route runs again,
-# at most LTEM_PR_ROUTE_TRIES times in all.
+# Detailed route, again after a stop on a routed database
+# A router given a routed database has stopped on DRT-1231 at pins of cells that the repair had not touched, and on
+# DRT-1010 at wires with an extended end point (runs/eco_trials.rst). A DRT-1231 stop unroutes the signal nets of the
+# cells it names, a DRT-1010 stop every wire with an extended end point, and the route runs again, at most
+# LTEM_PR_ROUTE_TRIES times in all.
 proc ::ltem_pr_route {label} {
     for {set try 1} {$try <= $::env(LTEM_PR_ROUTE_TRIES)} {incr try} {
         if {![catch {detailed_route {*}$::all_args} message]} {
             ::ltem_pr_log "$label: routed in try $try, router violations [::ltem_pr_router_violations]"
             return
         }
-        set insts [::ltem_pr_insts_in $message]
         ::ltem_pr_log "$label: try $try stopped: $message"
+        if {[string match *DRT-1010* $message]} {
+            ::ltem_pr_log "$label: wires with an extended end point unrouted: [::ltem_pr_unroute_extended]"
+            continue
+        }
+        # The error carries only its code; the pin is named in the session's log, the newest file in LOG_DIR
+        set text $message
+        set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+            [glob -nocomplain $::env(LOG_DIR)/*.log]]
+        if {[llength $logs]} {
+            set in [open [lindex $logs end]]
+            set lines [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} [read $in]]
+            close $in
+            if {[llength $lines]} {
+                set text [lindex $lines end]
+            }
+        }
+        set insts [::ltem_pr_insts_in $text]
         if {![string match *DRT-1231* $message] || ![llength $insts]} {
             error "$label: $message"
         }
         set nets [::ltem_pr_unroute $insts]
-        ::ltem_pr_log "$label: unrouted $nets nets on [join [lmap inst $insts {$inst getName}] {, }]"
+        ::ltem_pr_log "$label: $text; unrouted $nets nets on [join [lmap inst $insts {$inst getName}] {, }]"
     }
     error "$label: no route in $::env(LTEM_PR_ROUTE_TRIES) tries"
 }
