@@ -10,20 +10,17 @@ set ::large_leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 
 # Leaf clock gate copies drive at most eight sinks and leaf buffers 16, within 40 um, which keeps the clock slew
 # at the registers under 150 ps at the typical corner. Leaf buffers are clkbuf_4 up to ten sinks and clkbuf_8
-# above, whose delays come close to that of a gate copy at eight. Above the leaf cells each sink passes two clkbuf_16
-# levels: a tap over at most 24 leaf cells within 300 um, and eight root buffers beside the root cell, with no region
-# level between them unless a tree has more than 16 taps a root buffer. A level costs 0.35 to 0.9 ns at the slow
-# corner whatever its load, so fewer and heavier levels give the shorter tree: on run 15's placement this took
-# clk_dsp from 3.845 to 3.719 ns and clk_mem from 3.123 to 2.883 ns against three levels (runs/clock_levels_run15.rst,
-# trial 1). Taps of 16 brought the region level back on clk_dsp (trial 3 there), and gate copies of up to 16 sinks
-# made clk_dsp 0.12 ns later on run 15's placement (scripts/clock_insertion.sh, placement parasitics).
+# above, whose delays come close to that of a gate copy at eight. Above the leaf cells each sink passes exactly three clkbuf_16 levels:
+# a tap over at most 12 leaf cells within 200 um, a region buffer over about ten taps, and four root buffers
+# beside the root cell. A level costs 0.35 to 0.9 ns at the slow corner whatever its load, so fewer and heavier
+# levels give the shorter tree, and four root buffers beside the OR gate cost it less than a fourth level.
 set ::gate_limit 8
 set ::leaf_limit 16
 set ::leaf_span 40
-set ::tap_limit 24
-set ::tap_span 300
-set ::region_taps 16
-set ::root_buffers 8
+set ::tap_limit 12
+set ::tap_span 200
+set ::region_taps 10
+set ::root_buffers 4
 
 # Trunk repeaters stand at most this far apart, in um
 set ::trunk_step 1000

@@ -98,11 +98,13 @@ export LTEM_PADS_HCLK = 3
 # doesn't converge. Diodes go in at global route (flow/global_route.tcl): a trial with three rounds of diodes
 # inside this session before any other repair (SKIP_ANTENNA_REPAIR_POST_DRT = 0, MAX_REPAIR_ANTENNAS_ITER_DRT = 3)
 # is recorded in runs/route_run14.rst, and the router given a routed database in a new session did not converge
-# (runs/eco_trials.rst). flow/post_route.tcl therefore repairs in this session, after the route: slew and
-# capacitance with 10% of each limit in hand, setup to zero, hold with the tree step's margin and, on the AHB
-# inputs, the capture-mode allowance below, then the incremental route and at most one round of diodes.
+# (runs/eco_trials.rst).
+# flow/post_route.tcl repairs inside this session, after the route: slew and capacitance with 10% of each limit in
+# hand, setup to zero, hold with the tree step's margin and, on the AHB inputs, the capture-mode allowance below,
+# then the incremental route and at most one round of diodes. It is switched off, since no run with it has reached
+# its final database yet (runs/route_run18.rst); uncomment POST_DETAIL_ROUTE_TCL to use it.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)

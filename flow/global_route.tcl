@@ -109,37 +109,8 @@ global_route -end_incremental -allow_congestion \
 # Antenna diodes
 # Run 14 had 842 nets over the ratio with no diodes, and diodes inserted by the detailed router in its own session
 # took its violations from 10 to 51,781 (runs/route_run14.rst). Repair here, on the guides, keeps 20% of the ratio
-# in hand for the detailed router's detours, and leaves any congestion for the detailed router. Five rounds at 30%
-# in run 16 gave 9,881 diodes against 6,023 and a second crowded spot of 70 router violations where they stood,
-# for 134 nets over the ratio after routing against 147 (runs/route_run16.rst).
+# in hand for the detailed router's detours, and leaves any congestion for the detailed router.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20 -allow_congestion
-
-# Slew and capacitance again, with the diodes' load
-# In run 15's sign-off 1,236 of the 1,898 pins over the slew limit at ss_100C_1v60 were diodes, on 89 of the 200
-# nets, because the repair above ran before the diodes went in; 127 of those nets were within 10% of the limit. This
-# repair sees the diodes and keeps 30% of the slew limit in hand (run 16: 149 pins over at ss against 1,821).
-estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20 -verbose
-global_route -start_incremental
-detailed_placement -max_displacement {800 500}
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diode_repair.rpt
-
-# Setup and hold after that repair
-# In run 16 the repair above strung 26 clkbuf_2 repeaters on u_coef_ram[1] dout0[26] and nothing repaired setup
-# after it: -2.817 ns at ss in sign-off (runs/route_run16.rst). Setup is repaired here on the new buffers, then hold
-# with the margin above, since rebuffering moves both.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -verbose
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement -max_displacement {800 500}
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing_repair.rpt
-
-# The new buffers split nets, and legalization moved cells: diodes once more where the ratio is still broken
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
