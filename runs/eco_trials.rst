@@ -147,3 +147,27 @@ of the ten abut a tap cell on their right edge in the routed database, and the o
 access ran on the database before any routing, reported none of them. Neither the legalization of the ECO's cells
 nor the state of the reset nets' wires decides it. The ECO stays out of ``make gds``; the next form to try is the
 repair inside the detailed-route session (``POST_DETAIL_ROUTE_TCL``), where pin access is the route's own.
+
+In the routing session (runs 18 and 18b)
+----------------------------------------
+
+The repair moved into the detailed-route stage as ``flow/post_route.tcl`` (``POST_DETAIL_ROUTE_TCL``), where it
+runs on the database that the router has just written, in the router's session. Its steps and figures are in
+``runs/route_run18.rst``. Before it went into the flow it was run on the flow's small example block (the kit's
+``gcd`` design with this project's two corners and hook settings pushed so that it changes cells: 60% slew margin,
+0.6 ns hold margin, 0.5 ns more hold on the request inputs) in a scratch folder. The forms that failed there:
+
+- counting fanout misses (``sta::max_fanout_violation_count``) crashed the session (signal 11);
+- with ``global_route -start_incremental`` ahead of the repairs, and also without it, ``repair_timing -setup``
+  stopped on ``GRT-0013`` (a net missing from the global router's structures) when it removed a buffer and merged
+  two nets; with ``-skip_buffer_removal`` it ran through;
+- remaking each changed net under its own name, as ``flow/eco.tcl`` does in a new session, crashed the session
+  (signal 11) with the timing graph loaded.
+
+The form that routed there starts the incremental global route ahead of the repairs, unroutes the nets on the changed
+cells with ``odb::dbWire_destroy`` and routes in the same session: 124 changed cells and 244 nets, no router
+violation, hold at ff from +0.313 to +0.577 ns against the 0.6 ns margin asked for, after extraction.
+
+On the project's block, in run 18, the route in the session took 54 changed cells and 123 unrouted nets without a
+stop; in run 18b the same repair, read into a new session, stopped on ``DRT-1010`` and then reported 671,283
+violations in its first iteration once the wires with extended end points were unrouted, and was stopped.

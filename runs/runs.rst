@@ -200,6 +200,17 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - 30 (kit deck)
      - 682,780
      - route_run17.rst, dense_spot_attempts.rst, eco_trials.rst
+   * - 18. Run 17's flow from synthesis with a repair after detailed routing in the routing session
+       (``flow/post_route.tcl``); 18b: run 15's flow with the same repair; 18c: run 18 with 50 router iterations
+     - ``384fddb`` to ``b06af62`` (flow set back, repair switched off, in the commit that records it)
+     - the repair's route in the detailed-route session; not finished in the session, no sign-off run
+     - the hook's own figures on the flow SDC: -0.075 before the repair, +0.071 after it, at ss
+     - not measured
+     - -0.001 before, +0.051 after the repair, at ff (flow SDC)
+     - 73 at the end of the global-route stage; 111 router violations after 20 iterations, as run 17
+     - not run
+     - not measured
+     - route_run18.rst, eco_trials.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

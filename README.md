@@ -112,24 +112,42 @@ Run 17b added a free site beside each cell in the crowded tiles at the tree step
 stage filled most of those gaps again, and the router did worse (671 violations after 16 iterations against 241;
 attempts F and G in [runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)).
 
+Run 18 ([runs/route_run18.rst](runs/route_run18.rst)) rebuilt run 17's flow from synthesis and added a repair
+after detailed routing, inside the router's session (`flow/post_route.tcl`, commits `384fddb` to `b06af62`): parasitics
+extracted with the kit's rules, slew and capacitance with 10% in hand, setup to zero, hold with 0.05 ns and 0.15 ns
+more at the AHB inputs for capture, the changed cells legalized alone and their nets routed again in the same session,
+then one round of diodes. Every stage up to the detailed route repeated run 17 (111 router violations). On the flow
+SDC and its own extraction the repair took setup at ss from -0.075 to +0.071 ns, hold at ff from -0.001 to +0.051 ns,
+slew misses from 230 to 38 and capacitance misses from 3 to 0, with 54 changed cells; the router then took the
+changed database back in the same session without `DRT-1231` or `DRT-1010`, which it had not done in a new session.
+The run did not reach its final database within the session, so it has no sign-off run; its route in the session
+was still converging slowly when the session ended (345 violations after 15 iterations, from 111 before the
+repair). Run 18b, the same repair read into a new session on run 15's flow, stopped
+on `DRT-1010` and then on 671,283 violations. Run 18c, run 18's route with a bound of 50 iterations instead of 20,
+went from 111 violations at the 20th iteration to 25 at the 34th, so the bound stops the dense spot's route while it
+still converges. The hook stays in the repository, switched off in `flow/config.mk`, and
+the flow is run 15's again.
+
 Open items, in the order of the next work:
 
 - The dense spot in the band's south half (x 800 to 1,100 um, y 500 to 700 um) holds every router violation of
   runs 14 to 17. Seven attempts at placement, the tree and padding did not lower its cover; the global-route stage
   adds about 5 points there whatever the tree step leaves. What is left is fewer cells in the band (fewer leaf gate
-  copies by a different grouping, fewer hold buffers) or a floorplan that gives the band more rows.
+  copies by a different grouping, fewer hold buffers) or a floorplan that gives the band more rows. Run 18c shows a
+  cheaper step first: with 50 router iterations instead of 20 the spot went from 111 violations to 25 at the 34th.
 - A repair after detailed routing: run 17's setup miss, its worst slew and its worst capacitance come from one routed
-  net, and 147 nets break the antenna rule after the router, against 12 in the global-route stage's check. The ECO
-  stage in a new session stops on `DRT-1231` at a fixed set of scan-flop RESET_B pins, eight of ten beside a tap cell,
-  that the ECO does not touch ([runs/eco_trials.rst](runs/eco_trials.rst)); the next form is the repair inside the
-  detailed-route session.
+  net, and 147 nets break the antenna rule after the router. The repair inside the detailed-route session
+  (`flow/post_route.tcl`, run 18) closes setup, hold, capacitance and most slew on the flow's own extraction, and the
+  router takes its changes back in the same session; what is left is a run that reaches its final database and a
+  sign-off run, to see the route's violations, the diode round and the sign-off figures, then switching it on.
 - Hold in capture and shift after run 17's tree: the tree step's repair saw 281 endpoints, and one AHB input and one
-  register pair stay open after routing.
+  register pair stay open after routing. Run 18's repair asks for 0.15 ns more hold at the AHB inputs for capture;
+  whether that closes them in sign-off's capture mode is not yet measured.
 - Clock insertion: clk_dsp (3.938 ns in run 17) and the skew of the clk_dsp and hclk trees; clk_dsp's trunk and
   controller take about 1.4 ns before the tree.
 - Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone
   broke the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake.
-- The ECO stage on the routed database (`make eco-trial`) is still outside `make gds`, for the reason above.
+- The ECO stage on the routed database: `make eco-trial`, in a new session, is still outside `make gds` for the reason above; the repair in the routing session is its successor, and is in `make gds` once switched on.
 
 Known weaknesses: the hand-off Liberty views hold only the latest clock-to-output arrival, so they are optimistic
 for hold at the outputs, and setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
