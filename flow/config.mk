@@ -94,8 +94,9 @@ export LTEM_PADS_HCLK = 3
 # residue for the detailed router. The flow's variables for that stage are therefore not used.
 
 # Detailed route
-# The router stops early once it has no violation left. The bound of 20 iterations only stops a route that
-# doesn't converge. Diodes go in at global route (flow/global_route.tcl): a trial with three rounds of diodes
+# The router stops early once it has no violation left. The bound only stops a route that doesn't converge: at
+# 20 iterations runs 15 and 17 stopped with 145 and 111 violations, and run 18c, run 17's route given 50, was still
+# converging at its 34th iteration (25 violations). 40 iterations end within about four and a half hours. Diodes go in at global route (flow/global_route.tcl): a trial with three rounds of diodes
 # inside this session before any other repair (SKIP_ANTENNA_REPAIR_POST_DRT = 0, MAX_REPAIR_ANTENNAS_ITER_DRT = 3)
 # is recorded in runs/route_run14.rst, and the router given a routed database in a new session did not converge
 # (runs/eco_trials.rst).
@@ -105,7 +106,7 @@ export LTEM_PADS_HCLK = 3
 # its final database yet (runs/route_run18.rst); uncomment POST_DETAIL_ROUTE_TCL to use it.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 # export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)
 export LTEM_DONT_USE = $(DONT_USE_CELLS)
