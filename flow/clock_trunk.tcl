@@ -8,15 +8,18 @@ set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 set ::large_leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 
-# Leaf clock gate copies drive at most eight sinks and leaf buffers 16, within 40 um, which keeps the clock slew
-# at the registers under 150 ps at the typical corner. Leaf buffers are clkbuf_4 up to ten sinks and clkbuf_8
-# above, whose delays come close to that of a gate copy at eight. Above the leaf cells each sink passes exactly three clkbuf_16 levels:
+# Leaf clock gate copies drive at most eight sinks within 80 um, and leaf buffers 16 within 40 um, which keeps the
+# clock slew at the registers under 150 ps at the typical corner. Gate copies within 40 um, as before run 19, put
+# 1,429 copies on the band, 10 to 12% of the area in its densest spot, where the registers of one enable lie 40 to
+# 80 um apart (runs/dense_spot_attempts.rst, attempt H); 80 um takes that to 4 to 6% with 1,002 copies. Leaf
+# buffers are clkbuf_4 up to ten sinks and clkbuf_8 above, whose delays come close to that of a gate copy at eight. Above the leaf cells each sink passes exactly three clkbuf_16 levels:
 # a tap over at most 12 leaf cells within 200 um, a region buffer over about ten taps, and four root buffers
 # beside the root cell. A level costs 0.35 to 0.9 ns at the slow corner whatever its load, so fewer and heavier
 # levels give the shorter tree, and four root buffers beside the OR gate cost it less than a fourth level.
 set ::gate_limit 8
 set ::leaf_limit 16
 set ::leaf_span 40
+set ::gate_span 80
 set ::tap_limit 12
 set ::tap_span 200
 set ::region_taps 10
@@ -124,7 +127,7 @@ proc split_leaf_gates {net} {
             continue
         }
         set gated_net [output_net $gate]
-        set groups [split_pins [input_loads $gated_net] $::gate_limit $::leaf_span]
+        set groups [split_pins [input_loads $gated_net] $::gate_limit $::gate_span]
         $gate setLocation {*}[centroid [lindex $groups 0]]
         set index 0
         foreach group [lrange $groups 1 end] {

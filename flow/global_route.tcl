@@ -111,6 +111,12 @@ global_route -end_incremental -allow_congestion \
 # took its violations from 10 to 51,781 (runs/route_run14.rst). Repair here, on the guides, keeps 20% of the ratio
 # in hand for the detailed router's detours, and leaves any congestion for the detailed router.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 20 -allow_congestion
+# repair_antennas legalizes its diodes without the placement padding, and one diode stood in the two free sites
+# beside a clkbuf_16 (DPL-0033): the diodes are legalized again with the padding and their nets rerouted
+global_route -start_incremental
+detailed_placement -max_displacement {800 500}
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
