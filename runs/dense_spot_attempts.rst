@@ -66,6 +66,14 @@ Attempts
        global route 1,433 of 2,401 abut (run 17: 1,601 of 2,378) and the densest window is 91.4% (90.8%), since the
        slew buffers, hold buffers and diodes of that stage go into the gaps. The detailed router did worse than on
        run 17: 671 violations after its 16th iteration against 241, and 76,129 in the first against 73,918
+   * - H (run 19)
+     - leaf clock gate copies over groups up to 80 um across instead of 40 (``flow/clock_trunk.tcl``), on run 15's
+       placement; the cover of each window was measured at the placement, the tree step and global route
+     - the placement leaves the window at x 900, y 520 um at 71%; the tree step took it to 84.3% with 40 um (gate
+       copies 9.7 points, hold buffers 2.1) and to 80.0% with 80 um (gates 4.2, hold buffers 3.7); after global
+       route 82.1% against 87.0%, and 85.5% against 91.1% at x 960, y 560 um. Gate cells 1,168 against 1,595; hold
+       buffers at the tree step 503 against 260. The detailed route reached 0 violations at its 22nd iteration
+       (``runs/route_run19.rst``); clock slew at tt rose to 196 ps against 150 ps
 
 Attempts F and G counted abutting pairs with a script in a scratch folder (cells sorted by row inside the window,
 fill and decap left out), which is not committed. Neither attempt lowers the cover: padding only moves the gaps, and

@@ -59,7 +59,7 @@ dated after them, so make does not rebuild.
      - 74,767, 47,075, 45,295, 17,299, 8,288 ... 145 at the 20th, 33 at the 31st, 18 at the 40th (its bound)
      - 72,599, 46,819, 43,625, 15,243, 6,101 ... 66 at the 11th, 8 at the 15th, 0 at the 22nd
    * - Detailed route
-     - 3 h 13 min on 8 threads, bound 40
+     - 3 h 26 min for the whole ``make gds`` on 8 threads, bound 40
      - 1 h 26 min on 7 threads
    * - Wire length
      - 3.18 m

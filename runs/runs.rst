@@ -211,6 +211,17 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - not run
      - not measured
      - route_run18.rst, eco_trials.rst
+   * - 19. Leaf clock gate copies over 80 um instead of 40, diodes legalized again with the padding; router bound 40;
+       19b: run 15's flow with the bound of 40
+     - ``fb9f3fe`` (scratch build from run 15's placed database, then ``build/``); 19b: ``8c118a6``
+     - GDS, hand-off views, own scripts and the full sign-off run (``runs/signoff_run19.rst``); 19b: GDS, no sign-off
+     - +0.258 in every mode at ss_100C_1v60 (probe sign-off run)
+     - 0
+     - +0.042 (probe sign-off run); removal passes
+     - 0 at the first global route; 0 router violations at the 22nd iteration (19b: 18 at its bound of 40)
+     - 0 (kit deck)
+     - 669,432 after global route
+     - route_run19.rst, signoff_run19.rst, dense_spot_attempts.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
