@@ -8,8 +8,9 @@ set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 set ::large_leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 
-# Leaf clock gate copies drive at most eight sinks within 80 um, and leaf buffers 16 within 40 um, which keeps the
-# clock slew at the registers under 150 ps at the typical corner. Gate copies within 40 um, as before run 19, put
+# Leaf clock gate copies drive at most eight sinks within 80 um, and leaf buffers 16 within 40 um. Within 40 um both
+# kept the clock slew at the registers under 150 ps at the typical corner; run 19's 80 um groups on the synthesized
+# gate master reach 196 ps at 336 pins, so the copies still need sizing by load. Gate copies within 40 um, as before run 19, put
 # 1,429 copies on the band, 10 to 12% of the area in its densest spot, where the registers of one enable lie 40 to
 # 80 um apart (runs/dense_spot_attempts.rst, attempt H); 80 um takes that to 4 to 6% with 1,002 copies. Leaf
 # buffers are clkbuf_4 up to ten sinks and clkbuf_8 above, whose delays come close to that of a gate copy at eight. Above the leaf cells each sink passes exactly three clkbuf_16 levels:
