@@ -12,14 +12,14 @@ shift, capture). The specification is [doc/specification.rst](doc/specification.
 are in [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Run 15 placement and clock trunks](runs/ltem_placed_run15.png)
+![Run 19 placement and clock trunks](runs/ltem_placed_run19.png)
 
-Run 15 as routed, drawn by `scripts/clock_picture.py` without fill or power grid: the six SRAMs (blue) in two macro
+Run 19 as routed, drawn by `scripts/clock_picture.py` without fill or power grid: the six SRAMs (blue) in two macro
 rows, the logic density in grey in the band between them and in the outer strips, registers coloured by unit
 (uplink pink, downlink red, AXI4 and memory control dark blue, register file violet, coefficient memory green,
 clocks and resets orange, sequencer brown), the clock trunks and test_clk branches in purple and the root nets in
-dark grey. The bar in the lower left is 500 um. The full trees of run 14, which run 15 rebuilds the same way, are
-in [runs/ltem_clock_trees.png](runs/ltem_clock_trees.png).
+dark grey. The bar in the lower left is 500 um. Run 15's picture is [runs/ltem_placed_run15.png](runs/ltem_placed_run15.png);
+the full trees of run 14, which runs 15 and 19 build the same way, are in [runs/ltem_clock_trees.png](runs/ltem_clock_trees.png).
 
 ## Release 1.0
 
@@ -35,7 +35,21 @@ The GDS is therefore not clean and is released for integration trials only.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is run 15 ([doc/release_notes.rst](doc/release_notes.rst)):
+The design is **not signed off**. The recorded sign-off run is run 19's ([runs/signoff_run19.rst](runs/signoff_run19.rst),
+[runs/route_run19.rst](runs/route_run19.rst)); the targets table below gives its figures. Run 19 is run 15's flow
+with two changes (commit `fb9f3fe`): the tree step copies a clock gate over groups of registers up to 80 um across
+instead of 40, and the diodes of the global-route stage are legalized again with the placement padding. Gate copies
+had made 10 of the 13 points that the tree step added to the dense spot in the band's south half; with the change
+the spot's cover after global route fell from 87% to 82% (91% to 85.5% in its densest window), gate cells from 1,595
+to 1,168, and the detailed router reached 0 violations at its 22nd iteration in 1 h 26 min, where run 15's flow
+stopped at 145 after 20 iterations and, given 40 (run 19b), at 18. Routing, DRC and LVS are clean; setup (+0.258 ns)
+and hold (+0.042 ns) are met in every mode and corner; antenna nets fell from 147 to 127 and slew misses at ss from
+1,821 to 1,286; hclk now meets its cap in shift (3.956 ns) and clk_mem is 0.035 ns over in func. Against that, clock
+slew at tt rose from 143.9 to 196 ps at 336 clock pins (the wider gate groups on the synthesized gate master), the
+trigger simulation fails with SDF at ss in 5 of 200 clk_dsp shift windows, and `make check-views` gives 3 findings
+beyond its stated bounds. Every miss is in `signoff/pending` with its figure.
+
+Release 1.0 is run 15 ([doc/release_notes.rst](doc/release_notes.rst)):
 `make signoff` from a clean checkout of commit `6cbe4a2` with an empty `build/`, which rebuilt the flow from
 synthesis to GDS, the hand-off views, the full sign-off run and the project's own scripts
 ([runs/release_run15.rst](runs/release_run15.rst)). Its sign-off run ended in `SIGNOFF FAIL` on the hold row that it
@@ -58,31 +72,31 @@ figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slower leg's output rate | at least 10 MS/s | 10.0 MS/s | run 15 sign-off, goals |
-| Bench runs, RTL and netlists | all pass | 18 of 18 on RTL; synthesized and final netlists pass (24 of 24) | run 15 sign-off, bench and gatesim |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 99.1% | run 15 sign-off, coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | run 15 sign-off, mutants |
-| Outline | 5:4, at most 2,752,820 um2 | die 1855.00 x 1484.00 um (2,752,820 um2) | run 15 sign-off, goals |
-| Starting utilization | 45% | 44.8% (590,157 um2 of cells and taps) | run 15, floorplan check |
-| Region density | band at most 64%, south channel at most 25% | band 63.7%, channel 11.9% at placement; 79 to 83% in 180 x 100 um windows of the band's south half after routing | run 15, floorplan check; runs/route_run15.rst |
-| Scan chains | 8, within 5% | 1,024 to 1,025 flops, 2 lockup latches; shift simulation passes on all 8 | run 15, floorplan check and `make scan-shift` |
-| Setup slack, ss_100C_1v60 | at least 0 in every mode | func and capture +0.114 ns, shift +5.498 ns | run 15 sign-off, slack |
-| Hold slack, every corner | at least 0 in every mode | +0.126 (ss, capture), +0.059 (tt), +0.025 ns (ff); removal passes | run 15 sign-off, slack |
-| clk_dsp, clk_mem insertion, every mode | at most 3.2 ns | func 4.023 and 3.314 ns; shift on test_clk 4.238 and 4.241 ns (ss) | run 15, `make clock-insertion` |
-| hclk insertion, every mode | at most 4.0 ns | func 3.210 ns; shift and capture on test_clk 4.139 ns | run 15, `make clock-insertion` |
-| Skew within each domain | at most 0.6 ns | clk_dsp 0.770, clk_mem 0.919, hclk 0.724 ns (ss); test_clk across the trees 0.919 ns (ss), 0.382 ns (ff) | run 15, `make clock-insertion` |
-| Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner (worst 0.411 ns, clk_dsp at ss) | run 15 sign-off, clocks |
-| Clock slew at tt | at most 150 ps | 143.9 ps | run 15 sign-off, clocks |
-| Gray pointer bit spread | at most 4 ns | worst 1.555 ns (ss), 8 buses of 10 bits; longest path 2.154 ns against the 3.0 ns bound | run 15, `make gray-spread` |
-| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs in every period | run 15, `make latency` |
-| Two pulses per trigger, no runt | 200 triggers per fast domain | pass, zero delay and SDF at ss and ff | run 15, `make trigger` |
-| No control output unknown after reset | four-state simulation | pass | run 15, `make four-state` |
-| Static IR drop | at most 2.5% per rail | VDD 0.039%, VSS 0.034%, with ideal supplies at the met5 pins | run 15 sign-off, ir |
-| Power, workload at tt | reported | 96.8 mW, of which 46.4 mW in the SRAMs (estimate) and 20.4 mW in the clock | run 15 sign-off, power |
-| DRC | clean | 35 results (m1.2 31, m2.2 3, ct.2 1) at the router's violations | run 15 sign-off, drc |
-| Routing, LVS | clean | 145 router violations left at its iteration bound (136 in sign-off's count); LVS finds 19 shorts | run 15 sign-off, routing and lvs |
-| Antennas | within the rules | 147 nets over the ratio (842 in run 14) | run 15 sign-off, antenna |
-| Slew, capacitance | within the rules | 1,821 slew misses at ss, 156 at tt, 3 at ff; 17 capacitance misses at ss, an SRAM output at 34.0 fF against 27.56 fF at tt | run 15 sign-off, electrical |
+| Slower leg's output rate | at least 10 MS/s | 10.0 MS/s | run 19 sign-off, goals |
+| Bench runs, RTL and netlists | all pass | 18 of 18 on RTL; synthesized and final netlists pass (24 of 24) | run 19 sign-off, bench and gatesim |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 99.1% | run 19 sign-off, coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | run 19 sign-off, mutants |
+| Outline | 5:4, at most 2,752,820 um2 | die 1855.00 x 1484.00 um (2,752,820 um2) | run 19 sign-off, goals |
+| Starting utilization | 45% | 44.8% (590,157 um2 of cells and taps) | runs 15 and 19 (one placement), floorplan check |
+| Region density | band at most 64%, south channel at most 25% | band 63.7%, channel 11.9% at placement; 82.1% and 85.5% in the dense spot's 200 x 140 um windows after global route (run 15's flow: 87.0% and 91.1%) | run 15 and run 19 placement (the same), floorplan check; runs/route_run19.rst |
+| Scan chains | 8, within 5% | 1,024 to 1,025 flops, 2 lockup latches; shift simulation passes on all 8 | run 19, floorplan check and `make scan-shift` |
+| Setup slack, ss_100C_1v60 | at least 0 in every mode | +0.258 ns, worst over every mode | run 19 sign-off, slack |
+| Hold slack, every corner | at least 0 in every mode | +0.042 ns, worst over every mode and corner; removal passes | run 19 sign-off, slack |
+| clk_dsp, clk_mem insertion, every mode | at most 3.2 ns | func 4.029 and 3.235 ns; shift on test_clk 4.214 and 4.168 ns (ss); every row at ff passes | run 19, `make clock-insertion` |
+| hclk insertion, every mode | at most 4.0 ns | func 2.826 ns; shift and capture on test_clk 3.956 ns (ss) | run 19, `make clock-insertion` |
+| Skew within each domain | at most 0.6 ns | clk_dsp 0.773, clk_mem 0.724, hclk 0.608 ns (ss); test_clk across the trees 0.867 ns (ss), 0.351 ns (ff) | run 19, `make clock-insertion` |
+| Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner | run 19 sign-off, clocks |
+| Clock slew at tt | at most 150 ps | 196.19 ps at u_regs.up_seg_d2[40], 336 of 8,215 clock pins over (run 15: 143.9 ps) | run 19 sign-off, clocks |
+| Gray pointer bit spread | at most 4 ns | passes: 8 buses of 80 bits within 4.0 ns at ss and ff | run 19, `make gray-spread` |
+| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs | run 19, `make latency` |
+| Two pulses per trigger, no runt | 200 triggers per fast domain | zero delay passes; with SDF at ss the clk_dsp controller gives 2 test pulses instead of 3 in 5 of 200 shift windows; ff not run (the script stops at the first failing corner) | run 19, `make trigger` |
+| No control output unknown after reset | four-state simulation | pass | run 19, `make four-state` |
+| Static IR drop | at most 2.5% per rail | passes, with ideal supplies at the met5 pins | run 19 sign-off, ir |
+| Power, workload at tt | reported | 94.41 mW (estimate: the SRAMs' power comes from typical-only views) | run 19 sign-off, power |
+| DRC | clean | clean (kit deck) | run 19 sign-off, drc |
+| Routing, LVS | clean | 0 router violations; LVS clean | run 19 sign-off, routing and lvs |
+| Antennas | within the rules | 127 nets over the ratio (run 15: 147) | run 19 sign-off, antenna |
+| Slew, capacitance | within the rules | 1,286 slew misses at ss, 92 at tt, none at ff; 18 capacitance misses at ss, 3 at tt and ff, worst the SRAM output u_coef_ram[1] dout0[31] at 304.4 fF against 27.56 fF | run 19 sign-off, electrical |
 
 SRAM timing and power come from typical-only views, so every figure that involves an SRAM is an estimate.
 
@@ -130,24 +144,23 @@ the flow is run 15's again.
 
 Open items, in the order of the next work:
 
-- The dense spot in the band's south half (x 800 to 1,100 um, y 500 to 700 um) holds every router violation of
-  runs 14 to 17. Seven attempts at placement, the tree and padding did not lower its cover; the global-route stage
-  adds about 5 points there whatever the tree step leaves. What is left is fewer cells in the band (fewer leaf gate
-  copies by a different grouping, fewer hold buffers) or a floorplan that gives the band more rows. Run 18c shows a
-  cheaper step first: with 50 router iterations instead of 20 the spot went from 111 violations to 25 at the 34th.
-- A repair after detailed routing: run 17's setup miss, its worst slew and its worst capacitance come from one routed
-  net, and 147 nets break the antenna rule after the router. The repair inside the detailed-route session
-  (`flow/post_route.tcl`, run 18) closes setup, hold, capacitance and most slew on the flow's own extraction, and the
-  router takes its changes back in the same session; what is left is a run that reaches its final database and a
-  sign-off run, to see the route's violations, the diode round and the sign-off figures, then switching it on.
-- Hold in capture and shift after run 17's tree: the tree step's repair saw 281 endpoints, and one AHB input and one
-  register pair stay open after routing. Run 18's repair asks for 0.15 ns more hold at the AHB inputs for capture;
-  whether that closes them in sign-off's capture mode is not yet measured.
-- Clock insertion: clk_dsp (3.938 ns in run 17) and the skew of the clk_dsp and hclk trees; clk_dsp's trunk and
-  controller take about 1.4 ns before the tree.
+- Clock slew at tt after run 19's 80 um gate groups: 196 ps at 336 pins against 150 ps. The gate copies keep the
+  synthesized gate master whatever their load; sizing each copy by its group's load and wire (or a 60 um span for
+  the groups whose copies are the largest load) is the next trial, judged at the tree step on the slew it reports
+  and on the dense spot's cover.
+- The trigger simulation with SDF at ss (5 of 200 clk_dsp shift windows give 2 test pulses instead of 3), new in
+  run 19 and not yet traced, and the 3 new findings of `make check-views`.
+- A repair after detailed routing (`flow/post_route.tcl`, switched off): antenna nets (127), slew (1,286 pins at ss)
+  and capacitance, whose worst is one SRAM output net at 304 fF. Run 18 showed the router taking the repair's changes
+  back in the same session; with the route now converging in 22 iterations, a full run with it switched on is the
+  next step there.
+- Clock insertion: clk_dsp (4.029 ns in run 19) and clk_mem (3.235 ns), and the skew of every tree; clk_dsp's trunk
+  and controller take about 1.4 ns before the tree.
+- Hold in capture and shift after run 17's tree, if that tree is taken up again.
 - Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone
   broke the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake.
-- The ECO stage on the routed database: `make eco-trial`, in a new session, is still outside `make gds` for the reason above; the repair in the routing session is its successor, and is in `make gds` once switched on.
+- The ECO stage on the routed database: `make eco-trial`, in a new session, is still outside `make gds`; the repair in
+  the routing session is its successor.
 
 Known weaknesses: the hand-off Liberty views hold only the latest clock-to-output arrival, so they are optimistic
 for hold at the outputs, and setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
