@@ -24,9 +24,9 @@ Two own scripts started side by side in that build raced on the stage stamps and
 content but a new date, so make ran the global-route stage again and started two detailed routes; these were stopped.
 The rewritten ``5_1_grt.odb`` matches the routed database cell for cell and net for net (103,643 cells, 82,996 nets),
 its log the first run's figure for figure, and the logs of the first global and detailed route were put back from
-the make output. After that the own scripts ran one at a time. A comment-only edit of ``flow/clock_trunk.tcl``
-(the header's statement of the leaf groups) came after the run; the stamps were renewed for it and the results
-dated after them, so make does not rebuild.
+the make output. After that the own scripts ran one at a time. Two comment-only edits of ``flow/clock_trunk.tcl``
+(the header's statement of the leaf groups and of the clock slew) came after the run; the stamps were renewed for
+them and the results dated after them, so make does not rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,10 @@ Run one at a time from the repository on run 19's database:
 - ``trigger``: fails at ss with SDF. The clk_dsp controller gives 2 test pulses instead of 3 in 5 of 200 shift windows
   (window 6 first); zero delay passes; the script stops at the first failing corner, so ff did not run. Run 15 passed.
   The cause is not found yet; the controllers' own registers are on the pin clock (0.977 to 1.080 ns at ss).
-- ``check-views``: 3 findings beyond the bounds stated from run 15 in ``handoff/README.rst``; not yet examined.
+- ``check-views``: 3 findings, one port in three modes: hold at ``s_ahb_hrdata[13]`` at ss differs by 9.672 ns
+  between the view and flat timing, over the read-data row's bound, which run 15's worst (9.213 ns at
+  ``s_ahb_hrdata[5]``) set. The stated cause of that row (the view carries the read multiplexer's latest arrival for
+  hold) fits it; the bound was not widened, and the finding stays listed.
 - ``bench-misses``: ``mem_reset_dsp_stopped`` fails, as listed (L3).
 
 Picture
