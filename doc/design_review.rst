@@ -271,7 +271,7 @@ at 8 taps, and planned means that the run is not yet made.
      - Gate copies at eight registers, leaf buffers sized by load
        (``clkbuf_4`` up to ten sinks, ``clkbuf_8`` above).
      - sign-off clocks slew at tt
-     - passes in runs 14 and 15 (143.9 ps at tt in run 15)
+     - open: passed in runs 14 and 15 (143.9 ps at tt in run 15); run 19's gate copies over groups up to 80 um, which cleared the dense spot, reach 196.19 ps at 336 of 8,215 clock pins, since each copy keeps the synthesized gate master (runs/route_run19.rst)
    * - C4
      - high
      - Shift hold on the Gray pointers' first stages and hresetn removal in
@@ -291,7 +291,7 @@ at 8 taps, and planned means that the run is not yet made.
        capacitance and a buffer at each overloaded SRAM output in the ECO
        stage.
      - sign-off electrical and antenna
-     - open: run 15 buffers 66 SRAM outputs, repairs with 20% margin and inserts 6,023 diodes at global route; antenna nets fall from 842 to 147, but the router leaves 145 violations in one dense spot, whose detours give 1,821 slew and 17 capacitance misses at ss, and one SRAM output is at 34.0 fF (runs/route_run15.rst). Run 16, a trial with a second slew repair after the diodes, took the slew misses at ss to 149 pins but missed setup by 2.817 ns on one SRAM output path behind 26 repeaters, and was set back (runs/route_run16.rst). Run 17 added a setup repair after that repair: 285 slew and 3 capacitance misses at ss, 147 antenna nets, setup -0.252 ns on one routed net of 779 fF; set back for its setup and hold misses (runs/route_run17.rst). Run 18 repaired inside the detailed-route session on extracted parasitics (flow/post_route.tcl): slew misses 230 to 38 and capacitance 3 to 0 on the flow's own extraction, setup -0.075 to +0.071 ns at ss, and the router took the changes back in the session; the run did not reach its final database within the session and has no sign-off run, so the repair is switched off (runs/route_run18.rst)
+     - open: run 15 buffers 66 SRAM outputs, repairs with 20% margin and inserts 6,023 diodes at global route; antenna nets fall from 842 to 147, but the router leaves 145 violations in one dense spot, whose detours give 1,821 slew and 17 capacitance misses at ss, and one SRAM output is at 34.0 fF (runs/route_run15.rst). Run 16, a trial with a second slew repair after the diodes, took the slew misses at ss to 149 pins but missed setup by 2.817 ns on one SRAM output path behind 26 repeaters, and was set back (runs/route_run16.rst). Run 17 added a setup repair after that repair: 285 slew and 3 capacitance misses at ss, 147 antenna nets, setup -0.252 ns on one routed net of 779 fF; set back for its setup and hold misses (runs/route_run17.rst). Run 18 repaired inside the detailed-route session on extracted parasitics (flow/post_route.tcl): slew misses 230 to 38 and capacitance 3 to 0 on the flow's own extraction, setup -0.075 to +0.071 ns at ss, and the router took the changes back in the session; the run did not reach its final database within the session and has no sign-off run, so the repair is switched off (runs/route_run18.rst). Run 19's route converges (0 router violations, DRC and LVS clean): 127 antenna nets, 1,286 slew and 18 capacitance misses at ss remain, the worst an SRAM output net at 304.4 fF (runs/route_run19.rst)
    * - K1
      - high
      - A trunk of 927 um (about 0.75 ns) put ahead of the same root, region
