@@ -35,7 +35,7 @@ The GDS is therefore not clean and is released for integration trials only.
 
 ## Status
 
-The design is **not signed off**. The recorded sign-off run is run 19's ([runs/signoff_run19.rst](runs/signoff_run19.rst),
+The design is **not signed off**. The recorded sign-off run is run 19's, `SIGNOFF OPEN` with 26 checks passed and antenna, clocks and electrical open ([runs/signoff_run19.rst](runs/signoff_run19.rst),
 [runs/route_run19.rst](runs/route_run19.rst)); the targets table below gives its figures. Run 19 is run 15's flow
 with two changes (commit `fb9f3fe`): the tree step copies a clock gate over groups of registers up to 80 um across
 instead of 40, and the diodes of the global-route stage are legalized again with the placement padding. Gate copies
