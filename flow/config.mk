@@ -100,12 +100,13 @@ export LTEM_PADS_HCLK = 3
 # inside this session before any other repair (SKIP_ANTENNA_REPAIR_POST_DRT = 0, MAX_REPAIR_ANTENNAS_ITER_DRT = 3)
 # is recorded in runs/route_run14.rst, and the router given a routed database in a new session did not converge
 # (runs/eco_trials.rst).
-# flow/post_route.tcl repairs inside this session, after the route: slew and capacitance with 10% of each limit in
-# hand, setup to zero, hold with the tree step's margin and, on the AHB inputs, the capture-mode allowance below,
-# then the incremental route and at most one round of diodes. It is switched off, since no run with it has reached
-# its final database yet (runs/route_run18.rst); uncomment POST_DETAIL_ROUTE_TCL to use it.
+# flow/post_route.tcl repairs inside this session, after the route: leaf clock gates whose registers see a slow
+# clock edge get a copy, then slew and capacitance with 10% of each limit in hand, setup to zero, hold with the tree
+# step's margin and, on the AHB inputs, the capture-mode allowance below, then the incremental route and at most two
+# rounds of diodes. A gate slew of 0.23 ns at the slow corner leaves about 15 ps under the 150 ps that sign-off
+# allows at the typical corner (runs/route_run20.rst).
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)
@@ -113,10 +114,11 @@ export LTEM_DONT_USE = $(DONT_USE_CELLS)
 export LTEM_PR_SLEW_MARGIN = 10
 export LTEM_PR_CAP_MARGIN = 10
 export LTEM_PR_HOLD_MARGIN = 0.05
+export LTEM_PR_GATE_SLEW = 0.23
 export LTEM_PR_HOLD_EXTRA = 0.15
 export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
 export LTEM_PR_HOLD_EXTRA_CLOCK = hclk
-export LTEM_PR_ANTENNA_ROUNDS = 1
+export LTEM_PR_ANTENNA_ROUNDS = 2
 export LTEM_PR_ROUTE_TRIES = 4
 export LTEM_PR_DIODE_CELL = sky130_fd_sc_hd__diode_2
 

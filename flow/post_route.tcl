@@ -185,6 +185,98 @@ proc ::ltem_pr_route {label} {
     error "$label: no route in $::env(LTEM_PR_ROUTE_TRIES) tries"
 }
 
+# Leaf clock gates whose registers see too slow a clock edge
+# The tree step copies a clock gate over groups of up to eight registers within 80 um (flow/clock_trunk.tcl). Where
+# such a group is wide, the clock edge at its registers is slower than the 150 ps that sign-off allows at the typical
+# corner (run 19: 196 ps at 336 pins behind 42 gate copies, all sdlclkp_4, the largest gate of the library). This
+# session holds the slow and fast corners only; on run 19's sign-off parasitics a slew over 0.256 ns at the slow
+# corner marked exactly the gates over 150 ps at the typical one. Each gate over LTEM_PR_GATE_SLEW at the slow corner
+# is copied, and the copy takes the half of its registers on one side of the group's median along its longer side.
+proc ::ltem_pr_split_gates {limit} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set split 0
+    set touched {}
+    foreach gate $gates {
+        set out [$gate findITerm GCLK]
+        set net [$out getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= $limit || [llength $loads] < 2} {
+            continue
+        }
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend points [list $x $y $iterm]
+        }
+        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set points [lsort -integer -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        set moved [lrange $points $half end]
+        set cx 0
+        set cy 0
+        foreach point $moved {
+            incr cx [lindex $point 0]
+            incr cy [lindex $point 1]
+        }
+        set name "[$gate getName]_split"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        $copy setLocation [expr {$cx / [llength $moved]}] [expr {$cy / [llength $moved]}]
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "${name}_gclk"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach point $moved {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        # The gate's own net lost registers, and its input nets gained a pin: they are laid afresh. Clock nets are
+        # unrouted here, since the unrouting after the repairs takes signal nets only.
+        foreach changed_net [list $net [[$gate findITerm CLK] getNet] [[$gate findITerm GATE] getNet] \
+                [[$gate findITerm SCE] getNet]] {
+            if {[$changed_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed_net getWire]
+            }
+        }
+        lappend touched $gate
+        incr split
+        ::ltem_pr_log [format "gate %s: %d registers, %.3f ns at the slow corner; %d move to %s" \
+            [$gate getName] [llength $loads] $worst [llength $moved] $name]
+    }
+    global_connect
+    ::ltem_pr_log "leaf clock gates split: $split (over $limit ns at the slow corner)"
+    return $touched
+}
+
 proc ::ltem_post_route_repair {} {
     set block [ord::get_db_block]
     set_dont_use $::env(LTEM_DONT_USE)
@@ -207,6 +299,9 @@ proc ::ltem_post_route_repair {} {
     set_global_routing_layer_adjustment met4 0.05
     global_route -start_incremental
     set before [::ltem_pr_snapshot]
+
+    set split_gates [::ltem_pr_split_gates $::env(LTEM_PR_GATE_SLEW)]
+    ::ltem_pr_figures "after the gate split"
 
     # Reset nets stay unbuffered
     # The pins without an access point in the earlier tries of a repair on a routed database were all RESET_B pins
@@ -294,7 +389,7 @@ proc ::ltem_post_route_repair {} {
     check_placement -verbose
     set changed [::ltem_pr_changed $before]
 
-    set nets [::ltem_pr_unroute $changed]
+    set nets [::ltem_pr_unroute [concat $changed $split_gates]]
     ::ltem_pr_log "changed cells: [llength $changed]; nets unrouted: $nets"
 
     global_route -end_incremental -allow_congestion \
