@@ -301,6 +301,13 @@ proc ::ltem_post_route_repair {} {
     set before [::ltem_pr_snapshot]
 
     set split_gates [::ltem_pr_split_gates $::env(LTEM_PR_GATE_SLEW)]
+
+    # The split edits the database directly, which leaves the parasitics estimator with nets marked invalid, and
+    # repair_design then stops (EST-0104). A fresh estimate, with the extracted parasitics read over it, clears them.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_repair.spef
+    }
     ::ltem_pr_figures "after the gate split"
 
     # Reset nets stay unbuffered
