@@ -190,9 +190,9 @@ A capture takes these steps, with ``scan_mode`` high throughout:
 
 The register file on the hclk tree takes every test_clk pulse while
 ``scan_en`` is low, and its capture paths are timed on test_clk. The netlist
-simulation of the controllers (``make trigger``, run 15) follows these steps
-with 200 triggers at random phase, changes ``scan_en`` at least 5 ns away from
-a rising test_clk edge, holds ``scan_trigger`` high for 300 ns and low for at
+simulation of the controllers (``make trigger``) follows these steps
+with 200 triggers at random phase, changes ``scan_en`` 5 to 20 ns after a
+rising test_clk edge (the scan ports' budget, in the high phase), holds ``scan_trigger`` high for 300 ns and low for at
 least 100 ns before ``scan_en`` rises. It sees exactly two full pulses per
 trigger in each fast domain, with zero delay and with the controllers' delays
 at ss and ff.

@@ -4,6 +4,7 @@
 module ltem_trigger_tb;
 
   localparam TEST_PERIOD = 50.0;
+  localparam PORT_BUDGET = 20.0;
   localparam DSP_PERIOD = 12.5;
   localparam MEM_PERIOD = 13.333;
   localparam HCLK_PERIOD = 25.0;
@@ -178,7 +179,8 @@ module ltem_trigger_tb;
     scan_in = state[7:0];
   end
 
-  // scan_en changes at least 5 ns away from a rising edge of test_clk, in either phase
+  // scan_en changes 5 to 20 ns after a rising edge of test_clk
+  // That is the scan ports' 20 ns budget, inside the high phase where the specification lets scan_en change.
   integer switches_high = 0;
   integer switches_low = 0;
 
@@ -187,7 +189,7 @@ module ltem_trigger_tb;
     begin
       @(posedge test_clk);
       next_random(fraction);
-      #(5.0 + fraction * (TEST_PERIOD - 10.0));
+      #(5.0 + fraction * (PORT_BUDGET - 5.0));
       if (test_clk)
         switches_high = switches_high + 1;
       else
