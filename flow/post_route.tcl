@@ -401,12 +401,7 @@ proc ::ltem_post_route_repair {} {
 
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
-
-    # Diodes ahead of the route
-    # Each route in this session costs most of an hour here, so the nets over the ratio after the first route get
-    # their diodes before the repair is routed, with the unrouted nets judged on their guides.
-    repair_antennas $::env(LTEM_PR_DIODE_CELL) -iterations 1 -ratio_margin 10
-    ::ltem_pr_route "route after the repair and the first diodes"
+    ::ltem_pr_route "route after the repair"
 
     # Antenna diodes, each round followed by a route
     set round 0
