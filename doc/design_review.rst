@@ -243,6 +243,24 @@ at 8 taps, and planned means that the run is not yet made.
        The change was taken out again, and the RTL stays as frozen.
      - bench ``mem_reset_dsp_stopped`` by ``make bench-misses``
      - fails
+   * - L4
+     - medium
+     - Run 19's trigger simulation with SDF at ss lost a clk_dsp test pulse
+       in 5 of 200 shift windows. Each loss was a ``scan_en`` rise in
+       test_clk's low phase, 5.2 to 5.6 ns before an edge, which reached
+       the controller's test gate 0.046 to 0.405 ns after test_clk did
+       (6.485 ns at ss through the port's hold buffer and placement
+       repeaters that the tree step leaves behind when it moves the
+       controller).
+     - The specification lets ``scan_en`` change only in the high phase
+       and times the scan ports at 20 ns, so the bench now changes it 5 to
+       20 ns after a rising edge. At that budget the gate's setup has
+       22.35 ns to spare at ss on run 19. The detour of the shift select
+       stays, and only the flow SDC times the gate's enable, since the mode
+       SDCs hold ``scan_en`` constant.
+     - ``make trigger`` (runs/route_run20.rst)
+     - passes on run 19's final netlist with zero delay and with SDF at ss
+       and ff
    * - C1
      - high
      - Run 13 roots each tree at a controller beside its pin. The tree from
@@ -271,7 +289,7 @@ at 8 taps, and planned means that the run is not yet made.
      - Gate copies at eight registers, leaf buffers sized by load
        (``clkbuf_4`` up to ten sinks, ``clkbuf_8`` above).
      - sign-off clocks slew at tt
-     - open: passed in runs 14 and 15 (143.9 ps at tt in run 15); run 19's gate copies over groups up to 80 um, which cleared the dense spot, reach 196.19 ps at 336 of 8,215 clock pins, since each copy keeps the synthesized gate master (runs/route_run19.rst)
+     - open: passed in runs 14 and 15 (143.9 ps at tt in run 15); run 19's gate copies over groups up to 80 um, which cleared the dense spot, reach 196.19 ps at 336 of 8,215 clock pins. All 336 sit behind 42 ``sdlclkp_4`` copies (the largest gate) with 8 or 9 registers over 85 to 137 um of half perimeter. The post-route repair now copies such gates (56 on run 19's route), and trial 21 limits wide groups to six registers at the tree step; neither has reached a routed sign-off run (runs/route_run20.rst)
    * - C4
      - high
      - Shift hold on the Gray pointers' first stages and hresetn removal in

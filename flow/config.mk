@@ -104,9 +104,10 @@ export LTEM_PADS_HCLK = 3
 # clock edge get a copy, then slew and capacitance with 10% of each limit in hand, setup to zero, hold with the tree
 # step's margin and, on the AHB inputs, the capture-mode allowance below, then the incremental route and at most two
 # rounds of diodes. A gate slew of 0.23 ns at the slow corner leaves about 15 ps under the 150 ps that sign-off
-# allows at the typical corner (runs/route_run20.rst).
+# allows at the typical corner (runs/route_run20.rst). It is switched off until a run with it reaches its final
+# database; uncomment POST_DETAIL_ROUTE_TCL to use it.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)

@@ -222,6 +222,19 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - 0 (kit deck)
      - 669,432 after global route
      - route_run19.rst, signoff_run19.rst, dense_spot_attempts.rst
+   * - 20. Run 19's route with the post-route repair switched on and a leaf clock gate split first; trial 21:
+       gate groups of more than six registers within 40 um
+     - ``01db1f0``, ``52bbf42``, ``e66fabc`` (scratch builds from run 19's global-route and placed databases)
+     - three tries, none to a final database: ``EST-0104`` after the gate split, ``DRT-0352`` after diodes ahead of
+       the reroute, ``DRT-1010`` and 489,065 violations in a new session; trial 21 to global route; no sign-off run
+     - the hook's own figures on the flow SDC: +0.277 before the repair, +0.240 after it, at ss; trial 21 -0.88 at
+       global route
+     - not measured
+     - -0.060 before, +0.055 after the repair, at ff (flow SDC)
+     - run 19's route (0 router violations); trial 21: 64 at the first global route
+     - not run
+     - not measured
+     - route_run20.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

@@ -45,9 +45,22 @@ to 1,168, and the detailed router reached 0 violations at its 22nd iteration in 
 stopped at 145 after 20 iterations and, given 40 (run 19b), at 18. Routing, DRC and LVS are clean; setup (+0.258 ns)
 and hold (+0.042 ns) are met in every mode and corner; antenna nets fell from 147 to 127 and slew misses at ss from
 1,821 to 1,286; hclk now meets its cap in shift (3.956 ns) and clk_mem is 0.035 ns over in func. Against that, clock
-slew at tt rose from 143.9 to 196 ps at 336 clock pins (the wider gate groups on the synthesized gate master), the
-trigger simulation fails with SDF at ss in 5 of 200 clk_dsp shift windows, and `make check-views` gives 3 findings
-beyond its stated bounds. Every miss is in `signoff/pending` with its figure.
+slew at tt rose from 143.9 to 196 ps at 336 clock pins (wide 8-register groups behind the largest gate,
+`sdlclkp_4`), and `make check-views` gives 3 findings beyond its stated bounds. Every miss is in `signoff/pending`
+with its figure. Run 19's trigger simulation lost a test pulse at ss in 5 of 200 clk_dsp shift windows; each loss
+came from a `scan_en` change in test_clk's low phase, which the specification does not allow. With the bench
+changing `scan_en` inside the scan ports' 20 ns budget (commit `19e8f96`), the simulation passes on run 19's final
+netlist at zero delay, ss and ff ([runs/route_run20.rst](runs/route_run20.rst)).
+
+Run 20 ([runs/route_run20.rst](runs/route_run20.rst)) ran the repair after detailed routing (`flow/post_route.tcl`)
+on run 19's route, with a new first step that copies the leaf clock gates whose registers see a slow clock edge (56
+gates). On the flow SDC and its own extraction the repair took slew misses at ss from 1,019 to 57 pins,
+capacitance misses from 16 to 6 and hold at ff from -0.060 to +0.055 ns, with setup at ss +0.240 ns. None of its
+three tries reached a final database: the first stopped on the parasitics estimator after the gate split, the second
+on congested guides after diodes that had been put ahead of the reroute, and the third, in a new session, on the
+router's known failure to take a routed database back. Each cause is fixed or avoided in the hook as committed
+(`e66fabc`), which has not yet run end to end, so it is switched off in `flow/config.mk` and the flow is run 19's.
+The recorded sign-off run stays run 19's.
 
 Release 1.0 is run 15 ([doc/release_notes.rst](doc/release_notes.rst)):
 `make signoff` from a clean checkout of commit `6cbe4a2` with an empty `build/`, which rebuilt the flow from
@@ -86,10 +99,10 @@ figure.
 | hclk insertion, every mode | at most 4.0 ns | func 2.826 ns; shift and capture on test_clk 3.956 ns (ss) | run 19, `make clock-insertion` |
 | Skew within each domain | at most 0.6 ns | clk_dsp 0.773, clk_mem 0.724, hclk 0.608 ns (ss); test_clk across the trees 0.867 ns (ss), 0.351 ns (ff) | run 19, `make clock-insertion` |
 | Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner | run 19 sign-off, clocks |
-| Clock slew at tt | at most 150 ps | 196.19 ps at u_regs.up_seg_d2[40], 336 of 8,215 clock pins over (run 15: 143.9 ps) | run 19 sign-off, clocks |
+| Clock slew at tt | at most 150 ps | 196.19 ps at u_regs.up_seg_d2[40], 336 of 8,215 clock pins over, all behind 42 gate copies of 8 or 9 registers (run 15: 143.9 ps) | run 19 sign-off, clocks |
 | Gray pointer bit spread | at most 4 ns | passes: 8 buses of 80 bits within 4.0 ns at ss and ff | run 19, `make gray-spread` |
 | Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs | run 19, `make latency` |
-| Two pulses per trigger, no runt | 200 triggers per fast domain | zero delay passes; with SDF at ss the clk_dsp controller gives 2 test pulses instead of 3 in 5 of 200 shift windows; ff not run (the script stops at the first failing corner) | run 19, `make trigger` |
+| Two pulses per trigger, no runt | 200 triggers per fast domain | passes at zero delay and with SDF at ss and ff: 2 fast pulses per trigger, shortest low 6.089 ns at ss against 5.625 ns (clk_dsp) | run 19's final netlist, `scripts/trigger_sim.sh` at commit `19e8f96` |
 | No control output unknown after reset | four-state simulation | pass | run 19, `make four-state` |
 | Static IR drop | at most 2.5% per rail | passes, with ideal supplies at the met5 pins | run 19 sign-off, ir |
 | Power, workload at tt | reported | 94.41 mW (estimate: the SRAMs' power comes from typical-only views) | run 19 sign-off, power |
@@ -140,27 +153,26 @@ repair). Run 18b, the same repair read into a new session on run 15's flow, stop
 on `DRT-1010` and then on 671,283 violations. Run 18c, run 18's route with a bound of 50 iterations instead of 20,
 went from 111 violations at the 20th iteration to 25 at the 34th, so the bound stops the dense spot's route while it
 still converges. The hook stays in the repository, switched off in `flow/config.mk`, and
-the flow is run 15's again.
+the flow was set back to run 15's.
 
 Open items, in the order of the next work:
 
-- Clock slew at tt after run 19's 80 um gate groups: 196 ps at 336 pins against 150 ps. The gate copies keep the
-  synthesized gate master whatever their load; sizing each copy by its group's load and wire (or a 60 um span for
-  the groups whose copies are the largest load) is the next trial, judged at the tree step on the slew it reports
-  and on the dense spot's cover.
-- The trigger simulation with SDF at ss (5 of 200 clk_dsp shift windows give 2 test pulses instead of 3), new in
-  run 19 and not yet traced, and the 3 new findings of `make check-views`.
-- A repair after detailed routing (`flow/post_route.tcl`, switched off): antenna nets (127), slew (1,286 pins at ss)
-  and capacitance, whose worst is one SRAM output net at 304 fF. Run 18 showed the router taking the repair's changes
-  back in the same session; with the route now converging in 22 iterations, a full run with it switched on is the
-  next step there.
+- The repair after detailed routing, end to end: the detailed route again from the global-route database with
+  `flow/post_route.tcl` switched on (about 70 minutes on 11 to 14 threads), then the reroute of its 296 changed
+  cells and 609 nets and the diode rounds in the same session. It should clear the 127 antenna nets, most of the
+  slew and capacitance misses (57 and 6 pins left on the hook's own figures; the SRAM output at 304 fF among them
+  until shown otherwise) and the clock slew at tt.
+- Clock slew at the tree step: trial 21 ([runs/route_run20.rst](runs/route_run20.rst)) allowed a gate copy more than
+  six registers only within 40 um. On global-route parasitics it met the clock slew (0.147 ns at worst), but the first
+  global route overflowed 64 times and setup at global route fell from +0.17 to -0.88 ns (flow SDC), for a cause not
+  yet traced, so it was not routed.
+- The 3 findings of `make check-views` at `s_ahb_hrdata` hold.
 - Clock insertion: clk_dsp (4.029 ns in run 19) and clk_mem (3.235 ns), and the skew of every tree; clk_dsp's trunk
   and controller take about 1.4 ns before the tree.
-- Hold in capture and shift after run 17's tree, if that tree is taken up again.
 - Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone
   broke the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake.
-- The ECO stage on the routed database: `make eco-trial`, in a new session, is still outside `make gds`; the repair in
-  the routing session is its successor.
+- Review finding L4: the shift select's repeaters stay where placement left them when the tree step moves the
+  clk_dsp controller (about 900 um out and back), and only the flow SDC times the test gates' enable.
 
 Known weaknesses: the hand-off Liberty views hold only the latest clock-to-output arrival, so they are optimistic
 for hold at the outputs, and setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
