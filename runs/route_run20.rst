@@ -166,5 +166,8 @@ the tree step and at global route, against run 19 on the same placement.
      - -0.88 ns (TNS -18.37 ns)
 
 The narrower groups meet the clock slew target on global-route parasitics, but the global route overflows again and
-setup fails by 0.88 ns at ``u_dn.u_range.phase_rows[382]`` on clk_dsp, behind six repeaters on one long wire. The cause
-of the setup change was not traced in this session, so the trial was not routed and the flow keeps run 19's grouping.
+setup fails by 0.88 ns at ``u_dn.u_range.phase_rows[382]`` on clk_dsp. On the same path run 19 has +0.813 ns: the
+clocks differ by about 0.1 ns, and the data arrives 1.85 ns later because the stage's ``repair_design`` put six
+repeaters (``wire11520`` to ``wire11525``) on the net from ``_085647_`` to ``place7193``, which run 19 drives without
+one. Whether that net's global route detours round the new congestion was not measured. The trial was not routed,
+and the flow keeps run 19's grouping.

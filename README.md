@@ -164,8 +164,8 @@ Open items, in the order of the next work:
   until shown otherwise) and the clock slew at tt.
 - Clock slew at the tree step: trial 21 ([runs/route_run20.rst](runs/route_run20.rst)) allowed a gate copy more than
   six registers only within 40 um. On global-route parasitics it met the clock slew (0.147 ns at worst), but the first
-  global route overflowed 64 times and setup at global route fell from +0.17 to -0.88 ns (flow SDC), for a cause not
-  yet traced, so it was not routed.
+  global route overflowed 64 times and setup at global route fell from +0.17 to -0.88 ns (flow SDC), where the
+  stage's slew repair put six repeaters on one net that run 19 leaves without any, so it was not routed.
 - The 3 findings of `make check-views` at `s_ahb_hrdata` hold.
 - Clock insertion: clk_dsp (4.029 ns in run 19) and clk_mem (3.235 ns), and the skew of every tree; clk_dsp's trunk
   and controller take about 1.4 ns before the tree.
