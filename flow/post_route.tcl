@@ -5,7 +5,8 @@
 # (runs/eco_trials.rst). In the routing session the router keeps the pin access that it computed before the first
 # route and routes only what the repair changed.
 #
-# The steps: save the routed database, extract parasitics, repair slew, capacitance, setup and hold on them,
+# The steps: save the routed database, extract parasitics, copy leaf clock gates with a slow edge, repair slew and
+# capacitance on the extracted parasitics, buffer the nets that repair leaves over a limit, repair setup and hold,
 # legalize the new and resized cells only, unroute the nets on every changed cell, route incrementally, then insert
 # antenna diodes and route again for a bounded number of rounds. The figures before and after are written to
 # reports/post_route_repair.rpt. ORFS sources this file inside a procedure: shared names carry '::'.
@@ -277,6 +278,103 @@ proc ::ltem_pr_split_gates {limit} {
     return $touched
 }
 
+# Nets that the slew and capacitance repair leaves over a limit
+# On run 19's route the nets still over a limit after repair_design were routed at about three times their half
+# perimeter (u_dn_write_stage.sample_iq[12]: 1,992 um of wire for 684 um, 0.405 pF behind a sdfrtp_4), which the
+# resizer's estimate from the placement does not see, and an SRAM output that it did not buffer
+# (u_coef_ram[1] dout0[31], 0.31 pF against 27.6 fF). Each such signal net gets a strong buffer at its driver's pin,
+# and where loads lie over ::ltem_pr_far_um from the driver, a second buffer halfway to them takes those loads, so
+# that neither buffer drives more than about half of such a route. Reset nets, clock nets and port-driven nets are
+# left out. The buffers are legalized and their nets routed with the other changes.
+set ::ltem_pr_drive_cell sky130_fd_sc_hd__buf_16
+set ::ltem_pr_far_cell sky130_fd_sc_hd__buf_8
+set ::ltem_pr_far_um 200
+proc ::ltem_pr_drive_long_nets {} {
+    set block [ord::get_db_block]
+    set file $::env(REPORTS_DIR)/post_route_repair_violators.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set nets [dict create]
+    set pins 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        incr pins
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            continue
+        }
+        set dbnet [sta::sta_to_db_net $net]
+        if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL" || [$dbnet isDoNotTouch]} {
+            continue
+        }
+        dict set nets [$dbnet getName] $dbnet
+    }
+    if {$pins == 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+        error "post-route repair: no violating pin read from $file"
+    }
+    set far [expr {int($::ltem_pr_far_um * [$block getDbUnitsPerMicron])}]
+    set buffered 0
+    foreach dbnet [dict values $nets] {
+        set driver NULL
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength [$dbnet getBTerms]]} {
+            ::ltem_pr_log "long net [$dbnet getName]: left, driven by a port or without a driver"
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        if {!$found} {
+            lassign [[$driver getInst] getLocation] dx dy
+        }
+        set name [$dbnet getName]
+        set um [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::ltem_pr_drive_cell -net [get_nets $name] \
+            -location [list [expr {double($dx) / $um}] [expr {double($dy) / $um}]] -buffer_name ltem_pr_drive
+        incr buffered
+        # The loads far from the driver, now on the strong buffer's output net
+        set far_pins {}
+        set cx 0
+        set cy 0
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            if {abs($x - $dx) + abs($y - $dy) > $far} {
+                lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                incr cx $x
+                incr cy $y
+            }
+        }
+        set line "long net $name: $::ltem_pr_drive_cell at its driver [[$driver getInst] getName]"
+        if {[llength $far_pins]} {
+            set mx [expr {($dx + $cx / [llength $far_pins]) / 2.0 / $um}]
+            set my [expr {($dy + $cy / [llength $far_pins]) / 2.0 / $um}]
+            insert_buffer -buffer_cell $::ltem_pr_far_cell -load_pins $far_pins -location [list $mx $my] \
+                -buffer_name ltem_pr_far
+            incr buffered
+            append line [format ", %s at (%.1f, %.1f) um for %d loads over %s um away" \
+                $::ltem_pr_far_cell $mx $my [llength $far_pins] $::ltem_pr_far_um]
+        }
+        ::ltem_pr_log $line
+    }
+    ::ltem_pr_log "long nets: [dict size $nets] nets from $pins violating pins, $buffered buffers"
+}
+
 proc ::ltem_post_route_repair {} {
     set block [ord::get_db_block]
     set_dont_use $::env(LTEM_DONT_USE)
@@ -345,6 +443,8 @@ proc ::ltem_post_route_repair {} {
     # New nets get the resizer's own estimate until the next extraction.
     repair_design -slew_margin $::env(LTEM_PR_SLEW_MARGIN) -cap_margin $::env(LTEM_PR_CAP_MARGIN) -verbose
     ::ltem_pr_figures "after repair_design"
+    ::ltem_pr_drive_long_nets
+    ::ltem_pr_figures "after buffering the nets left over a limit (placement estimates on the new nets)"
 
     # Setup, then hold. Setup may not go below zero for the hold repair.
     # Buffer removal merges two nets, which the global router of this session does not hold (GRT-0013 in a trial on
