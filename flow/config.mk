@@ -104,10 +104,11 @@ export LTEM_PADS_HCLK = 3
 # clock edge get a copy, then slew and capacitance with 10% of each limit in hand, setup to zero, hold with the tree
 # step's margin and, on the AHB inputs, the capture-mode allowance below, then the incremental route and at most two
 # rounds of diodes. A gate slew of 0.23 ns at the slow corner leaves about 15 ps under the 150 ps that sign-off
-# allows at the typical corner (runs/route_run20.rst). It is switched off until a run with it reaches its final
-# database; uncomment POST_DETAIL_ROUTE_TCL to use it.
+# allows at the typical corner (runs/route_run20.rst). The gate split and the hold repair are switched off: with
+# them, run 22 changed 320 cells, 33 of its 56 gate copies in the band's dense spot, and the reroute there fell only
+# from 26,886 to 3,519 violations in nine iterations (runs/route_run22.rst).
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)
@@ -115,7 +116,9 @@ export LTEM_DONT_USE = $(DONT_USE_CELLS)
 export LTEM_PR_SLEW_MARGIN = 10
 export LTEM_PR_CAP_MARGIN = 10
 export LTEM_PR_HOLD_MARGIN = 0.05
+export LTEM_PR_GATE_SPLIT = 0
 export LTEM_PR_GATE_SLEW = 0.23
+export LTEM_PR_HOLD_REPAIR = 0
 export LTEM_PR_HOLD_EXTRA = 0.15
 export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
 export LTEM_PR_HOLD_EXTRA_CLOCK = hclk

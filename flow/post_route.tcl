@@ -398,15 +398,24 @@ proc ::ltem_post_route_repair {} {
     global_route -start_incremental
     set before [::ltem_pr_snapshot]
 
-    set split_gates [::ltem_pr_split_gates $::env(LTEM_PR_GATE_SLEW)]
+    # The gate split, where LTEM_PR_GATE_SPLIT is 1
+    # Run 22 split 56 gates, 33 of them in the band's dense spot, and the reroute there converged too slowly to end
+    # (runs/route_run22.rst).
+    set split_gates {}
+    if {$::env(LTEM_PR_GATE_SPLIT)} {
+        set split_gates [::ltem_pr_split_gates $::env(LTEM_PR_GATE_SLEW)]
 
-    # The split edits the database directly, which leaves the parasitics estimator with nets marked invalid, and
-    # repair_design then stops (EST-0104). A fresh estimate, with the extracted parasitics read over it, clears them.
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_repair.spef
+        # The split edits the database directly, which leaves the parasitics estimator with nets marked invalid,
+        # and repair_design then stops (EST-0104). A fresh estimate, with the extracted parasitics read over it,
+        # clears them.
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_repair.spef
+        }
+        ::ltem_pr_figures "after the gate split"
+    } else {
+        ::ltem_pr_log "leaf clock gates split: none (LTEM_PR_GATE_SPLIT is 0)"
     }
-    ::ltem_pr_figures "after the gate split"
 
     # Reset nets stay unbuffered
     # The pins without an access point in the earlier tries of a repair on a routed database were all RESET_B pins
@@ -452,24 +461,32 @@ proc ::ltem_post_route_repair {} {
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
     ::ltem_pr_figures "after setup repair"
 
-    # Hold on the AHB inputs in capture mode
-    # The mode SDCs reference a port's delays to the register whose clock arrival is nearest the clock's mean.
-    # In capture that clock is test_clk, reaching the hclk tree through the hclk mux, and its reference register
-    # is not func's: run 17 met hold on s_ahb_haddr[7] in func and missed it by 0.059 ns in capture at ss. This
-    # session holds the flow SDC only, so the AHB inputs' minimum delay is lowered here by the difference to be
-    # covered, and their paths get that much more hold repair. Their setup has over 10 ns to spare at 40 MHz.
-    # at_mean_arrival comes from the sign-off SDC helpers, which the flow SDC reads and the written SDC does not.
-    uplevel #0 [list source /opt/signoff/sdc.tcl]
-    set extra $::env(LTEM_PR_HOLD_EXTRA)
-    set ports [get_ports $::env(LTEM_PR_HOLD_EXTRA_PORTS) -filter "direction == input"]
-    if {![llength $ports]} {
-        error "post-route repair: no input port matches $::env(LTEM_PR_HOLD_EXTRA_PORTS)"
+    # Hold, where LTEM_PR_HOLD_REPAIR is 1
+    # Run 19's sign-off met hold in every mode and corner (+0.042 ns) without this step. It is left out to keep the
+    # changed cells few, since run 22's reroute of 320 changed cells did not converge in the dense spot
+    # (runs/route_run22.rst).
+    if {$::env(LTEM_PR_HOLD_REPAIR)} {
+        # Hold on the AHB inputs in capture mode
+        # The mode SDCs reference a port's delays to the register whose clock arrival is nearest the clock's mean.
+        # In capture that clock is test_clk, reaching the hclk tree through the hclk mux, and its reference register
+        # is not func's: run 17 met hold on s_ahb_haddr[7] in func and missed it by 0.059 ns in capture at ss. This
+        # session holds the flow SDC only, so the AHB inputs' minimum delay is lowered here by the difference to be
+        # covered, and their paths get that much more hold repair. Their setup has over 10 ns to spare at 40 MHz.
+        # at_mean_arrival comes from the sign-off SDC helpers, which the flow SDC reads and the written SDC does not.
+        uplevel #0 [list source /opt/signoff/sdc.tcl]
+        set extra $::env(LTEM_PR_HOLD_EXTRA)
+        set ports [get_ports $::env(LTEM_PR_HOLD_EXTRA_PORTS) -filter "direction == input"]
+        if {![llength $ports]} {
+            error "post-route repair: no input port matches $::env(LTEM_PR_HOLD_EXTRA_PORTS)"
+        }
+        set reference [at_mean_arrival $::env(LTEM_PR_HOLD_EXTRA_CLOCK)]
+        set_input_delay {*}$reference -min [expr {-$extra}] $ports
+        repair_timing -hold -setup_margin 0 -hold_margin $::env(LTEM_PR_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+        set_input_delay {*}$reference -min 0.0 $ports
+        ::ltem_pr_figures "after hold repair ([llength $ports] inputs with $extra ns more hold in the repair)"
+    } else {
+        ::ltem_pr_log "hold repair: none (LTEM_PR_HOLD_REPAIR is 0)"
     }
-    set reference [at_mean_arrival $::env(LTEM_PR_HOLD_EXTRA_CLOCK)]
-    set_input_delay {*}$reference -min [expr {-$extra}] $ports
-    repair_timing -hold -setup_margin 0 -hold_margin $::env(LTEM_PR_HOLD_MARGIN) -max_buffer_percent 5 -verbose
-    set_input_delay {*}$reference -min 0.0 $ports
-    ::ltem_pr_figures "after hold repair ([llength $ports] inputs with $extra ns more hold in the repair)"
 
     # The database keeps no mark of the repair
     foreach object $untouched {
