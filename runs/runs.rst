@@ -235,6 +235,18 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - not run
      - not measured
      - route_run20.rst
+   * - 22. Run 19's route with the post-route repair: gate split, slew and capacitance repair, a buffer at the
+       driver of each net left over a limit, setup and hold repair, reroute in the routing session
+     - ``d047970`` (scratch build from run 19's global-route database)
+     - stopped in the reroute after nine iterations (26,886 to 3,519 violations, 96% of them in the band's dense
+       spot); no final database, no sign-off run
+     - the hook's own figures on the flow SDC: +0.277 before the repair, +0.240 after it, at ss
+     - not measured
+     - -0.060 before, +0.055 after the repair, at ff (flow SDC)
+     - run 19's route before the repair; 3,519 router violations when stopped
+     - not run
+     - not measured
+     - route_run22.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
