@@ -106,7 +106,10 @@ export LTEM_PADS_HCLK = 3
 # rounds of diodes. A gate slew of 0.23 ns at the slow corner leaves about 15 ps under the 150 ps that sign-off
 # allows at the typical corner (runs/route_run20.rst). The gate split and the hold repair are switched off: with
 # them, run 22 changed 320 cells, 33 of its 56 gate copies in the band's dense spot, and the reroute there fell only
-# from 26,886 to 3,519 violations in nine iterations (runs/route_run22.rst).
+# from 26,886 to 3,519 violations in nine iterations (runs/route_run22.rst). Without them, run 23 changed 223 cells
+# and its reroute went the same way (19,485 to 1,034 violations in 13 iterations, over nine tenths in the dense spot).
+# Run 24 takes every change inside the dense spot (LTEM_PR_KEEP_OUT, x0 y0 x1 y1 in um, the box that held over nine
+# tenths of those violations) back before the reroute.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
@@ -119,6 +122,7 @@ export LTEM_PR_HOLD_MARGIN = 0.05
 export LTEM_PR_GATE_SPLIT = 0
 export LTEM_PR_GATE_SLEW = 0.23
 export LTEM_PR_HOLD_REPAIR = 0
+export LTEM_PR_KEEP_OUT = 700 500 1200 700
 export LTEM_PR_HOLD_EXTRA = 0.15
 export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
 export LTEM_PR_HOLD_EXTRA_CLOCK = hclk

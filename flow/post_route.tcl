@@ -375,6 +375,48 @@ proc ::ltem_pr_drive_long_nets {} {
     ::ltem_pr_log "long nets: [dict size $nets] nets from $pins violating pins, $buffered buffers"
 }
 
+# Changes inside the dense spot, taken back
+# The reroute of runs 22 and 23 did not converge, with over nine tenths of its violations in the band's dense spot
+# (runs/route_run22.rst), where run 19's own route needed 22 iterations. Of run 19's 1,035 pins over a slew or
+# capacitance limit at ss (flow SDC, the hook's extraction), 93 lie in that spot. Cells resized there go back to
+# their master and buffers added there are removed, so that the reroute leaves the spot's wiring as it was; the
+# spot's misses stay. Marking the spot's cells don't-touch instead stopped repair_design (RSZ-3006).
+proc ::ltem_pr_keep_out {before box} {
+    set block [ord::get_db_block]
+    set um [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $um)}}] x0 y0 x1 y1
+    set resized 0
+    set buffers {}
+    set kept {}
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+            continue
+        }
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            if {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} $master]} {
+                lappend buffers $name
+            } else {
+                lappend kept $name
+            }
+            continue
+        }
+        set old [lindex [dict get $before $name] 0]
+        if {$old ne $master} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+            incr resized
+        }
+    }
+    # remove_buffers with no argument removes every buffer, the clock tree's too
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    ::ltem_pr_log "kept out of $box um: $resized cells back to their master, [llength $buffers] buffers removed\
+        ([join $buffers {, }]); new cells left there: [llength $kept]"
+}
+
 proc ::ltem_post_route_repair {} {
     set block [ord::get_db_block]
     set_dont_use $::env(LTEM_DONT_USE)
@@ -486,6 +528,11 @@ proc ::ltem_post_route_repair {} {
         ::ltem_pr_figures "after hold repair ([llength $ports] inputs with $extra ns more hold in the repair)"
     } else {
         ::ltem_pr_log "hold repair: none (LTEM_PR_HOLD_REPAIR is 0)"
+    }
+
+    if {[llength $::env(LTEM_PR_KEEP_OUT)] == 4} {
+        ::ltem_pr_keep_out $before $::env(LTEM_PR_KEEP_OUT)
+        ::ltem_pr_figures "after taking the changes in $::env(LTEM_PR_KEEP_OUT) um back (placement estimates on changed nets)"
     }
 
     # The database keeps no mark of the repair
