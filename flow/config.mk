@@ -108,10 +108,12 @@ export LTEM_PADS_HCLK = 3
 # them, run 22 changed 320 cells, 33 of its 56 gate copies in the band's dense spot, and the reroute there fell only
 # from 26,886 to 3,519 violations in nine iterations (runs/route_run22.rst). Without them, run 23 changed 223 cells
 # and its reroute went the same way (19,485 to 1,034 violations in 13 iterations, over nine tenths in the dense spot).
-# Run 24 takes every change inside the dense spot (LTEM_PR_KEEP_OUT, x0 y0 x1 y1 in um, the box that held over nine
-# tenths of those violations) back before the reroute.
+# Run 24 took every change inside the dense spot back before the reroute (LTEM_PR_KEEP_OUT, x0 y0 x1 y1 in um, the
+# box that held over nine tenths of those violations); its reroute still put 92% of its violations there (2,185 after
+# six iterations). No run with the hook has reached a final database, so it is switched off and the flow is run 19's;
+# uncomment POST_DETAIL_ROUTE_TCL to use it.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)

@@ -247,6 +247,27 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - not run
      - not measured
      - route_run22.rst
+   * - 23. Run 22 without the gate split and the hold repair
+     - ``6779266`` (scratch build from run 19's global-route database)
+     - stopped in the reroute after 13 iterations (19,485 to 1,034 violations, 93% in the dense spot after the fifth); no final database, no sign-off run
+     - +0.277 at ss before and after the repair (the hook's own figures, flow SDC)
+     - not measured
+     - -0.060 at ff (flow SDC), not repaired
+     - run 19's route before the repair; 1,034 router violations when stopped
+     - not run
+     - not measured
+     - route_run22.rst
+   * - 24. Run 23 with the changes inside the dense spot taken back before the reroute
+     - ``48e2e9a`` (scratch build from run 19's global-route database)
+     - stopped in the reroute after 6 iterations (16,322 to 2,185 violations, 92% in the dense spot although no cell
+       there changed); no final database, no sign-off run
+     - +0.277 at ss before and after the repair (the hook's own figures, flow SDC)
+     - not measured
+     - -0.060 at ff (flow SDC), not repaired
+     - run 19's route before the repair; 2,185 router violations when stopped
+     - not run
+     - not measured
+     - route_run22.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

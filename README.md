@@ -58,9 +58,19 @@ gates). On the flow SDC and its own extraction the repair took slew misses at ss
 capacitance misses from 16 to 6 and hold at ff from -0.060 to +0.055 ns, with setup at ss +0.240 ns. None of its
 three tries reached a final database: the first stopped on the parasitics estimator after the gate split, the second
 on congested guides after diodes that had been put ahead of the reroute, and the third, in a new session, on the
-router's known failure to take a routed database back. Each cause is fixed or avoided in the hook as committed
-(`e66fabc`), which has not yet run end to end, so it is switched off in `flow/config.mk` and the flow is run 19's.
-The recorded sign-off run stays run 19's.
+router's known failure to take a routed database back. Each cause was fixed or avoided in the hook (`e66fabc`).
+
+Runs 22 and 23 ([runs/route_run22.rst](runs/route_run22.rst)) ran the hook end to end inside the routing session,
+from run 19's global-route database, with one more step: a `buf_16` at the driver of each net that `repair_design`
+leaves over a limit and a `buf_8` halfway to loads more than 200 um away (run 19's worst such nets are routed at two
+to three times their half perimeter, and one is the SRAM output at 304 fF). On the hook's extraction and estimates,
+slew misses at ss went from 1,019 to 0 and capacitance misses from 16 to 0, with setup at ss +0.277 ns. In both runs
+the reroute did not converge: run 22 (gate split and hold repair on, 320 changed cells) fell from 26,886 to 3,519
+violations in nine iterations, run 23 (both off, 223 changed cells) from 19,485 to 1,034 in 13 iterations, in each case over nine
+tenths of them in the band's dense spot, and both were stopped. Run 24 took every change inside the spot back
+before the reroute (159 changed cells, none left there): its reroute went from 16,322 to 2,185 violations in six
+iterations, still 92% of them in the spot, and was stopped too. The hook is switched off in `flow/config.mk` again,
+the flow is run 19's, and the recorded sign-off run stays run 19's.
 
 Release 1.0 is run 15 ([doc/release_notes.rst](doc/release_notes.rst)):
 `make signoff` from a clean checkout of commit `6cbe4a2` with an empty `build/`, which rebuilt the flow from
@@ -157,11 +167,12 @@ the flow was set back to run 15's.
 
 Open items, in the order of the next work:
 
-- The repair after detailed routing, end to end: the detailed route again from the global-route database with
-  `flow/post_route.tcl` switched on (about 70 minutes on 11 to 14 threads), then the reroute of its 296 changed
-  cells and 609 nets and the diode rounds in the same session. It should clear the 127 antenna nets, most of the
-  slew and capacitance misses (57 and 6 pins left on the hook's own figures; the SRAM output at 304 fF among them
-  until shown otherwise) and the clock slew at tt.
+- The repair after detailed routing (`flow/post_route.tcl`) works on the extracted parasitics, but no reroute of
+  its changes has converged in the band's dense spot within a session (runs 14, 18, 22, 23 and 24). Keeping the
+  spot's cells unchanged was not enough (run 24): the rerouted nets that cross it must stay routed as well, or the
+  spot needs room before the route. Marking the spot's cells don't-touch stopped `repair_design` on `RSZ-3006`. Until then the 127 antenna nets,
+  the slew and capacitance misses (1,286 and 18 pins at ss, the SRAM output at 304 fF among them) and the clock
+  slew at tt stay open with run 19's figures.
 - Clock slew at the tree step: trial 21 ([runs/route_run20.rst](runs/route_run20.rst)) allowed a gate copy more than
   six registers only within 40 um. On global-route parasitics it met the clock slew (0.147 ns at worst), but the first
   global route overflowed 64 times and setup at global route fell from +0.17 to -0.88 ns (flow SDC), where the
