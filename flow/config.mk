@@ -102,18 +102,20 @@ export LTEM_PADS_HCLK = 3
 # (runs/eco_trials.rst).
 # flow/post_route.tcl repairs inside this session, after the route: leaf clock gates whose registers see a slow
 # clock edge get a copy, then slew and capacitance with 10% of each limit in hand, setup to zero, hold with the tree
-# step's margin and, on the AHB inputs, the capture-mode allowance below, then the incremental route and at most two
-# rounds of diodes. A gate slew of 0.23 ns at the slow corner leaves about 15 ps under the 150 ps that sign-off
-# allows at the typical corner (runs/route_run20.rst). The gate split and the hold repair are switched off: with
+# step's margin and, on the AHB inputs, the capture-mode allowance below, then the incremental route and at most
+# LTEM_PR_ANTENNA_ROUNDS rounds of diodes. A gate slew of 0.23 ns at the slow corner leaves about 15 ps under the
+# 150 ps that sign-off allows at the typical corner (runs/route_run20.rst). The gate split and the hold repair are switched off: with
 # them, run 22 changed 320 cells, 33 of its 56 gate copies in the band's dense spot, and the reroute there fell only
 # from 26,886 to 3,519 violations in nine iterations (runs/route_run22.rst). Without them, run 23 changed 223 cells
 # and its reroute went the same way (19,485 to 1,034 violations in 13 iterations, over nine tenths in the dense spot).
 # Run 24 took every change inside the dense spot back before the reroute (LTEM_PR_KEEP_OUT, x0 y0 x1 y1 in um, the
 # box that held over nine tenths of those violations); its reroute still put 92% of its violations there (2,185 after
-# six iterations). No run with the hook has reached a final database, so it is switched off and the flow is run 19's;
-# uncomment POST_DETAIL_ROUTE_TCL to use it.
+# six iterations), since the nets of changes outside the spot crossed it. With LTEM_PR_KEEP_OUT_NETS at 1 (run 25),
+# a change is also taken back when one of its nets was routed through the spot or has pins on both sides of it, the
+# wires of the nets through the spot are copied and laid back where a taken-back buffer or a diode round unrouted
+# them, and diodes on those nets or in the spot are removed again, so that no rerouted wire enters the spot.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)
@@ -125,10 +127,11 @@ export LTEM_PR_GATE_SPLIT = 0
 export LTEM_PR_GATE_SLEW = 0.23
 export LTEM_PR_HOLD_REPAIR = 0
 export LTEM_PR_KEEP_OUT = 700 500 1200 700
+export LTEM_PR_KEEP_OUT_NETS = 1
 export LTEM_PR_HOLD_EXTRA = 0.15
 export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
 export LTEM_PR_HOLD_EXTRA_CLOCK = hclk
-export LTEM_PR_ANTENNA_ROUNDS = 2
+export LTEM_PR_ANTENNA_ROUNDS = 1
 export LTEM_PR_ROUTE_TRIES = 4
 export LTEM_PR_DIODE_CELL = sky130_fd_sc_hd__diode_2
 

@@ -375,46 +375,290 @@ proc ::ltem_pr_drive_long_nets {} {
     ::ltem_pr_log "long nets: [dict size $nets] nets from $pins violating pins, $buffered buffers"
 }
 
-# Changes inside the dense spot, taken back
+# Signal nets whose routed wire enters a box (x0 y0 x1 y1 in um), read segment by segment from the routed database
+proc ::ltem_pr_box_nets {box} {
+    set block [ord::get_db_block]
+    set um [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $um)}}] x0 y0 x1 y1
+    set nets [dict create]
+    set decoder [odb::dbWireDecoder]
+    set points 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        $decoder begin $wire
+        set have 0
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $::odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y
+            } else {
+                if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                    set have 0
+                }
+                continue
+            }
+            incr points
+            if {!$have} {
+                set px $x
+                set py $y
+                set have 1
+            }
+            # The segment from the last point to this one
+            if {max($px, $x) >= $x0 && min($px, $x) <= $x1 && max($py, $y) >= $y0 && min($py, $y) <= $y1} {
+                dict set nets [$net getName] 1
+                break
+            }
+            set px $x
+            set py $y
+        }
+    }
+    if {$points == 0} {
+        error "post-route repair: no routed wire point read from the database"
+    }
+    return $nets
+}
+
+# The pins of a net as sorted 'instance/pin' names
+proc ::ltem_pr_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Copies of the wires of the given nets, with their pins, in a dict by net name
+proc ::ltem_pr_save_wires {names} {
+    set block [ord::get_db_block]
+    set saved [dict create]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set copy [odb::dbWire_create $block 0]
+        $copy append [$net getWire]
+        dict set saved $name [list $copy [::ltem_pr_net_pins $net]]
+    }
+    return $saved
+}
+
+# Lay the saved wires back on nets that lost theirs and still have the same pins
+proc ::ltem_pr_lay_back {saved} {
+    set block [ord::get_db_block]
+    set restored 0
+    set changed {}
+    dict for {name entry} $saved {
+        lassign $entry copy pins
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [::ltem_pr_net_pins $net] ne $pins} {
+            lappend changed $name
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            [odb::dbWire_create $net 0] append $copy
+            incr restored
+        }
+    }
+    return [list $restored $changed]
+}
+
+# Does the bounding box of a net's pins meet the box (database units)?
+proc ::ltem_pr_pins_meet {net x0 y0 x1 y1} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] >= $x0 && [lindex $xs 0] <= $x1 && [lindex $ys end] >= $y0 && [lindex $ys 0] <= $y1}]
+}
+
+# Changes inside the dense spot, or on nets through it, taken back
 # The reroute of runs 22 and 23 did not converge, with over nine tenths of its violations in the band's dense spot
 # (runs/route_run22.rst), where run 19's own route needed 22 iterations. Of run 19's 1,035 pins over a slew or
 # capacitance limit at ss (flow SDC, the hook's extraction), 93 lie in that spot. Cells resized there go back to
 # their master and buffers added there are removed, so that the reroute leaves the spot's wiring as it was; the
 # spot's misses stay. Marking the spot's cells don't-touch instead stopped repair_design (RSZ-3006).
-proc ::ltem_pr_keep_out {before box} {
+# Run 24 took back only the changes standing in the spot, and 92% of its reroute's violations were still there: the
+# nets of changes outside it crossed it. Where LTEM_PR_KEEP_OUT_NETS is 1, a change is also taken back when one of
+# its nets was routed through the spot before the repair (box_nets) or has pins on both sides of it, so that no
+# rerouted net need enter the spot. Taking a buffer out can put another changed cell on such a net, so the pass
+# repeats until nothing more is taken back.
+proc ::ltem_pr_keep_out {before box box_nets} {
     set block [ord::get_db_block]
     set um [$block getDbUnitsPerMicron]
     lassign [lmap value $box {expr {round($value * $um)}}] x0 y0 x1 y1
     set resized 0
-    set buffers {}
-    set kept {}
-    foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
-            continue
-        }
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {![dict exists $before $name]} {
-            if {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} $master]} {
-                lappend buffers $name
-            } else {
-                lappend kept $name
+    set removed {}
+    set kept [dict create]
+    set by_net 0
+    for {set pass 1} {$pass <= 10} {incr pass} {
+        set buffers {}
+        set back 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set new [expr {![dict exists $before $name]}]
+            if {!$new && [lindex [dict get $before $name] 0] eq $master} {
+                continue
             }
+            lassign [$inst getLocation] x y
+            set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+            set crossing 0
+            if {!$inside && [dict size $box_nets]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                        continue
+                    }
+                    if {[dict exists $box_nets [$net getName]] || [::ltem_pr_pins_meet $net $x0 $y0 $x1 $y1]} {
+                        set crossing 1
+                        break
+                    }
+                }
+            }
+            if {!$inside && !$crossing} {
+                continue
+            }
+            if {$new} {
+                if {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} $master]} {
+                    lappend buffers $name
+                } else {
+                    dict set kept $name 1
+                }
+                continue
+            }
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex [dict get $before $name] 0]] 0]
+            incr resized
+            incr back
+            incr by_net $crossing
+        }
+        # remove_buffers with no argument removes every buffer, the clock tree's too
+        if {[llength $buffers]} {
+            remove_buffers {*}$buffers
+            lappend removed {*}$buffers
+            incr back [llength $buffers]
+        }
+        if {$back == 0} {
+            break
+        }
+    }
+    if {$back} {
+        error "post-route repair: changes still taken back from $box um after $pass passes"
+    }
+    ::ltem_pr_log "kept out of $box um and [dict size $box_nets] nets routed through it, in $pass passes:\
+        $resized cells back to their master ($by_net of them for a net), [llength $removed] buffers removed\
+        ([join $removed {, }]); new cells left there: [dict size $kept] ([join [dict keys $kept] {, }])"
+}
+
+# One round of antenna diodes, kept out of the dense spot
+# On a routed database repair_antennas unroutes each net that it gives a diode, and the router lays it afresh. On
+# run 19's route, one round with a ratio margin of 10 put 492 diodes on 158 violations and unrouted 173 nets, 58 of
+# them routed through the dense spot (probe on run 19's routed database, runs/route_run25.rst). After the reroute of
+# run 25's repair, the same round (then with the wires of the spot's nets only copied) also unrouted 515 of the
+# spot's nets through its incremental global route, and the router refused the congested guides (DRT-0352). So the
+# wires of every routed signal net are copied before the round, repair_antennas may leave congestion as the reroute
+# of the repair does, the diodes on the spot's nets or standing in the spot are removed, and every net that lost its
+# wire and still has its old pins gets its copy back: only nets with a new diode are routed again. On the probe the
+# laid-back wires matched the originals point for point and via for via. The copies and the list of new diodes are
+# returned, so that a failed route can take the round back.
+proc ::ltem_pr_antenna_round {box box_nets} {
+    set block [ord::get_db_block]
+    set um [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $um)}}] x0 y0 x1 y1
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    set saved [::ltem_pr_save_wires $names]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_antennas $::env(LTEM_PR_DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion
+    set added 0
+    set removed 0
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
             continue
         }
-        set old [lindex [dict get $before $name] 0]
-        if {$old ne $master} {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
-            incr resized
+        incr added
+        lassign [$inst getLocation] x y
+        set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+        set on_spot_net 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $box_nets [$net getName]]} {
+                set on_spot_net 1
+            }
+        }
+        if {$inside || $on_spot_net} {
+            odb::dbInst_destroy $inst
+            incr removed
+        } else {
+            lappend diodes [$inst getName]
         }
     }
-    # remove_buffers with no argument removes every buffer, the clock tree's too
-    if {[llength $buffers]} {
-        remove_buffers {*}$buffers
+    lassign [::ltem_pr_lay_back $saved] restored lost
+    ::ltem_pr_log "diodes: $added added, $removed removed again (on nets through $box um or standing there);\
+        $restored wires laid back, [llength $lost] nets routed again with a new diode"
+    return [list $saved $diodes]
+}
+
+# A diode round taken back after its route failed before writing a wire: its diodes are removed and every net
+# gets its copy back
+proc ::ltem_pr_antenna_undo {saved diodes} {
+    set block [ord::get_db_block]
+    foreach name $diodes {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            odb::dbInst_destroy $inst
+        }
     }
-    ::ltem_pr_log "kept out of $box um: $resized cells back to their master, [llength $buffers] buffers removed\
-        ([join $buffers {, }]); new cells left there: [llength $kept]"
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [dict exists $saved [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    lassign [::ltem_pr_lay_back $saved] restored lost
+    if {[llength $lost]} {
+        error "post-route repair: diode round not taken back on [llength $lost] nets ([join $lost {, }])"
+    }
+    ::ltem_pr_log "diode round taken back: [llength $diodes] diodes removed, $restored wires laid back"
+}
+
+proc ::ltem_pr_drop_copies {saved} {
+    dict for {name entry} $saved {
+        odb::dbWire_destroy [lindex $entry 0]
+    }
 }
 
 proc ::ltem_post_route_repair {} {
@@ -427,6 +671,14 @@ proc ::ltem_post_route_repair {} {
     file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc_pre_repair.rpt
     ::ltem_pr_log "router violations before repair: [::ltem_pr_router_violations]"
     ::ltem_pr_log "antenna nets before repair: [check_antennas]"
+
+    # The nets routed through the dense spot, read before any change
+    set box_nets [dict create]
+    if {[llength $::env(LTEM_PR_KEEP_OUT)] == 4 && $::env(LTEM_PR_KEEP_OUT_NETS)} {
+        set box_nets [::ltem_pr_box_nets $::env(LTEM_PR_KEEP_OUT)]
+        ::ltem_pr_log "signal nets routed through $::env(LTEM_PR_KEEP_OUT) um: [dict size $box_nets]"
+    }
+
 
     ::ltem_pr_extract 5_2_route_pre_repair
     ::ltem_pr_figures "extracted, before repair"
@@ -490,6 +742,23 @@ proc ::ltem_post_route_repair {} {
     }
     ::ltem_pr_log "reset nets not buffered: [dict size $reset_nets], with $drivers drivers and $registers reset pins"
 
+    # Nets routed through the dense spot stay unbuffered too, so that no buffer on them has to be taken back: a
+    # buffer put with insert_buffer -net leaves the old name on its output side, and removing it merged the halves
+    # under the new name without the old wire (probe on run 19's route, runs/route_run25.rst). Their drivers may be
+    # resized, and the take-back step returns those to their master.
+    set box_marked 0
+    foreach name [dict keys $box_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend untouched $net
+            incr box_marked
+        }
+    }
+    if {[dict size $box_nets]} {
+        ::ltem_pr_log "nets through the spot not buffered: $box_marked"
+    }
+
     # Slew and capacitance on the extracted parasitics, with the margins of the last repair at global route.
     # New nets get the resizer's own estimate until the next extraction.
     repair_design -slew_margin $::env(LTEM_PR_SLEW_MARGIN) -cap_margin $::env(LTEM_PR_CAP_MARGIN) -verbose
@@ -531,7 +800,7 @@ proc ::ltem_post_route_repair {} {
     }
 
     if {[llength $::env(LTEM_PR_KEEP_OUT)] == 4} {
-        ::ltem_pr_keep_out $before $::env(LTEM_PR_KEEP_OUT)
+        ::ltem_pr_keep_out $before $::env(LTEM_PR_KEEP_OUT) $box_nets
         ::ltem_pr_figures "after taking the changes in $::env(LTEM_PR_KEEP_OUT) um back (placement estimates on changed nets)"
     }
 
@@ -562,6 +831,16 @@ proc ::ltem_post_route_repair {} {
 
     set nets [::ltem_pr_unroute [concat $changed $split_gates]]
     ::ltem_pr_log "changed cells: [llength $changed]; nets unrouted: $nets"
+    if {[dict size $box_nets]} {
+        set lost {}
+        foreach name [dict keys $box_nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                lappend lost $name
+            }
+        }
+        ::ltem_pr_log "nets through the spot left without their wire: [llength $lost] ([join $lost {, }])"
+    }
 
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
@@ -569,10 +848,24 @@ proc ::ltem_post_route_repair {} {
 
     # Antenna diodes, each round followed by a route
     set round 0
+    # The repaired and rerouted database, before the diode rounds
+    write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
     while {$round < $::env(LTEM_PR_ANTENNA_ROUNDS) && [check_antennas] > 0} {
         incr round
-        repair_antennas $::env(LTEM_PR_DIODE_CELL) -iterations 1 -ratio_margin 10
-        ::ltem_pr_route "antenna round $round"
+        if {![dict size $box_nets]} {
+            repair_antennas $::env(LTEM_PR_DIODE_CELL) -iterations 1 -ratio_margin 10
+            ::ltem_pr_route "antenna round $round"
+            continue
+        }
+        lassign [::ltem_pr_antenna_round $::env(LTEM_PR_KEEP_OUT) $box_nets] saved diodes
+        # A router error before any wire is written (DRT-0352 in run 25) takes the round back and ends the rounds
+        if {[catch {::ltem_pr_route "antenna round $round"} message]} {
+            ::ltem_pr_log "antenna round $round: route failed: $message"
+            ::ltem_pr_antenna_undo $saved $diodes
+            ::ltem_pr_drop_copies $saved
+            break
+        }
+        ::ltem_pr_drop_copies $saved
     }
     ::ltem_pr_log "antenna nets after $round rounds: [check_antennas]"
 
