@@ -114,8 +114,13 @@ export LTEM_PADS_HCLK = 3
 # a change is also taken back when one of its nets was routed through the spot or has pins on both sides of it, the
 # wires of the nets through the spot are copied and laid back where a taken-back buffer or a diode round unrouted
 # them, and diodes on those nets or in the spot are removed again, so that no rerouted wire enters the spot.
+# Run 25 reached its final database with it: the reroute and the diode round converged to 0 router violations, and
+# sign-off found 67 antenna nets (127), 698 slew and 12 capacitance pins at ss (1,286 and 18). But the hook's
+# extractions drop the router's patches, and sign-off failed on 1,789 met3 minimum-area results (runs/route_run25.rst),
+# so the hook is switched off again and the flow is run 19's. The hook's extraction now lays every wire back with its
+# patches, shown on a probe only; uncomment POST_DETAIL_ROUTE_TCL to use it.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)

@@ -22,11 +22,33 @@ proc ::ltem_pr_log {text} {
 }
 
 proc ::ltem_pr_extract {name} {
+    # extract_parasitics drops the router's patches from every wire: on run 19's route, 4,118 patch rectangles
+    # before it and none after (probe, runs/route_run25.rst), and run 25's database, written after this step, failed
+    # sign-off on 1,789 met3 minimum-area results. Every routed wire is copied first and laid back after it; on the
+    # probe that brought all 4,118 back.
+    set block [ord::get_db_block]
+    set copies [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            set copy [odb::dbWire_create $block 0]
+            $copy append [$net getWire]
+            dict set copies [$net getName] $copy
+        }
+    }
     # One extraction serves both corners: the rules file has one model
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(LTEM_RCX_RULES)
     set spef $::env(RESULTS_DIR)/$name.spef
     write_spef $spef
+    dict for {net_name copy} $copies {
+        set net [$block findNet $net_name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net 0] append $copy
+        odb::dbWire_destroy $copy
+    }
+    ::ltem_pr_log "extraction $name: [dict size $copies] routed wires laid back with their patches"
 
     # The resizer estimates the nets it changes from the placement. Left to the global route's parasitics, its setup
     # repair stopped on a net missing from the global router's structures (GRT-0013) in a trial on a small block.

@@ -268,6 +268,18 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - not run
      - not measured
      - route_run22.rst
+   * - 25. Run 24 with the nets routed through the dense spot kept out of the repair, the reroute and one diode
+       round
+     - ``d01cea5`` (scratch build from run 19's global-route database; third try)
+     - GDS and the full sign-off run (FAIL: routing and drc, from the router's patches that the hook's extraction
+       dropped; open: antenna, clocks, electrical; 24 passed); not kept as the recorded run, flow set back
+     - +0.258 (sign-off, worst over every mode)
+     - not measured
+     - +0.038
+     - 0 router violations after the reroute and after the diode round; sign-off routing check 1,790 (patches)
+     - 1,789 m3.6, 8 m1.1, 4 m1.2 (patches)
+     - not measured
+     - route_run25.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
