@@ -120,7 +120,7 @@ export LTEM_PADS_HCLK = 3
 # so the hook is switched off again and the flow is run 19's. The hook's extraction now lays every wire back with its
 # patches, shown on a probe only; uncomment POST_DETAIL_ROUTE_TCL to use it.
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
-# export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)
