@@ -116,9 +116,9 @@ export LTEM_PADS_HCLK = 3
 # them, and diodes on those nets or in the spot are removed again, so that no rerouted wire enters the spot.
 # Run 25 reached its final database with it: the reroute and the diode round converged to 0 router violations, and
 # sign-off found 67 antenna nets (127), 698 slew and 12 capacitance pins at ss (1,286 and 18). But the hook's
-# extractions drop the router's patches, and sign-off failed on 1,789 met3 minimum-area results (runs/route_run25.rst),
-# so the hook is switched off again and the flow is run 19's. The hook's extraction now lays every wire back with its
-# patches, shown on a probe only; uncomment POST_DETAIL_ROUTE_TCL to use it.
+# extractions dropped the router's patches, and sign-off failed on 1,789 met3 minimum-area results (runs/route_run25.rst).
+# The hook's extraction now lays every wire back with its patches. Run 26, the recorded run, is run 25 with that:
+# routing and DRC clean, the other figures as run 25's (runs/route_run26.rst).
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40

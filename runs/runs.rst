@@ -280,6 +280,17 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - 1,789 m3.6, 8 m1.1, 4 m1.2 (patches)
      - not measured
      - route_run25.rst
+   * - 26. Run 25 with the extraction that lays every routed wire back with its patches; the recorded run
+     - ``db5e1a9`` flow files with the hook switched on (``b079e8f``; scratch build from run 19's global-route
+       database)
+     - GDS and the full sign-off run (OPEN: antenna, clocks, electrical; 26 passed); recorded
+     - +0.258 (sign-off, worst over every mode)
+     - not measured
+     - +0.038
+     - 0 router violations after the reroute and after the diode round; sign-off routing check 0
+     - 0
+     - 671,828
+     - route_run26.rst, signoff_run26.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
