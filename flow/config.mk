@@ -137,6 +137,11 @@ export LTEM_PR_HOLD_EXTRA = 0.15
 export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
 export LTEM_PR_HOLD_EXTRA_CLOCK = hclk
 export LTEM_PR_ANTENNA_ROUNDS = 1
+# A last diode round that keeps its diodes on the dense spot's nets too, taken back unless its route ends clean
+# within LTEM_PR_SPOT_ROUTE_ITERATIONS. Run 27 ended it with 95 router violations, all in the spot, after 15
+# iterations, and took it back (runs/route_run27.rst), so it is switched off.
+export LTEM_PR_SPOT_ANTENNA_ROUND = 0
+export LTEM_PR_SPOT_ROUTE_ITERATIONS = 15
 export LTEM_PR_ROUTE_TRIES = 4
 export LTEM_PR_DIODE_CELL = sky130_fd_sc_hd__diode_2
 

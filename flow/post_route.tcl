@@ -683,6 +683,107 @@ proc ::ltem_pr_drop_copies {saved} {
     }
 }
 
+# A last diode round that may also reach the nets routed through the dense spot
+# After the rounds above, the nets left over the antenna ratio are mostly nets through the spot (run 25: 67 nets, such
+# as the enables of leaf clock gates there), whose diodes those rounds remove again. This round keeps every diode that
+# repair_antennas places, so that only the few violating nets and their diodes' neighbours are routed again, with at
+# most LTEM_PR_SPOT_ROUTE_ITERATIONS router iterations. Every routed signal and clock wire and the place of every cell
+# is copied first: unless the route ends with no router violation, the round is taken back, the diodes removed, every
+# moved cell put back, every wire laid back and the router's report from before the round restored.
+proc ::ltem_pr_spot_antenna_round {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    set saved [::ltem_pr_save_wires $names]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set report $::env(REPORTS_DIR)/5_route_drc.rpt
+    file copy -force $report $report.before_spot_round
+    set violators [check_antennas]
+    repair_antennas $::env(LTEM_PR_DIODE_CELL) -iterations 1 -ratio_margin 10 -allow_congestion
+    set diodes {}
+    set moved 0
+    set keep $saved
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name]} {
+            lappend diodes $name
+        } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places $name]} {
+            # A moved cell's nets are routed again, not laid back
+            incr moved
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict unset keep [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    lassign [::ltem_pr_lay_back $keep] restored lost
+    ::ltem_pr_log "spot diode round: $violators antenna nets, [llength $diodes] diodes, $moved cells moved,\
+        $restored wires laid back, [llength $lost] nets routed again"
+    set all_args $::all_args
+    set index [lsearch -exact $::all_args -droute_end_iter]
+    if {$index >= 0} {
+        lset ::all_args [expr {$index + 1}] $::env(LTEM_PR_SPOT_ROUTE_ITERATIONS)
+    } else {
+        lappend ::all_args -droute_end_iter $::env(LTEM_PR_SPOT_ROUTE_ITERATIONS)
+    }
+    set failed [catch {::ltem_pr_route "spot diode round"} message]
+    set ::all_args $all_args
+    if {!$failed && [::ltem_pr_router_violations] == 0} {
+        ::ltem_pr_drop_copies $saved
+        ::ltem_pr_log "spot diode round kept: antenna nets [check_antennas]"
+        return 1
+    }
+    if {$failed} {
+        ::ltem_pr_log "spot diode round: route failed: $message"
+    } else {
+        ::ltem_pr_log "spot diode round: [::ltem_pr_router_violations] router violations left"
+    }
+    file copy -force $report $report.spot_round
+    foreach name $diodes {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set put_back 0
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+            lassign $place x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr put_back
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [dict exists $saved [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    lassign [::ltem_pr_lay_back $saved] restored lost
+    ::ltem_pr_drop_copies $saved
+    if {[llength $lost]} {
+        error "post-route repair: spot diode round not taken back on [llength $lost] nets ([join $lost {, }])"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $saved [$net getName]]} {
+            error "post-route repair: spot diode round not taken back: net [$net getName] has a wire it had not"
+        }
+    }
+    file copy -force $report.before_spot_round $report
+    ::ltem_pr_log "spot diode round taken back: [llength $diodes] diodes removed, $put_back cells put back,\
+        $restored wires laid back; the router's report of the round is in [file tail $report].spot_round"
+    return 0
+}
+
 proc ::ltem_post_route_repair {} {
     set block [ord::get_db_block]
     set_dont_use $::env(LTEM_DONT_USE)
@@ -890,6 +991,10 @@ proc ::ltem_post_route_repair {} {
         ::ltem_pr_drop_copies $saved
     }
     ::ltem_pr_log "antenna nets after $round rounds: [check_antennas]"
+    if {$::env(LTEM_PR_SPOT_ANTENNA_ROUND) && [dict size $box_nets] && [check_antennas] > 0} {
+        ::ltem_pr_spot_antenna_round
+        ::ltem_pr_log "antenna nets after the spot diode round: [check_antennas]"
+    }
 
     ::ltem_pr_extract 5_2_route_post_repair
     ::ltem_pr_figures "extracted, after repair and routing"

@@ -111,5 +111,5 @@ What follows
 
 The repair after routing is now part of the recorded flow. The misses left are on the nets routed through the
 band's dense spot, which the repair leaves alone since no reroute there converged (runs 22 to 24), and the clock
-slew behind the 80 um gate groups. Run 27 (``runs/route_run27.rst``) tries a last diode round that may reach the
-spot's nets.
+slew behind the 80 um gate groups. Run 27 (``runs/route_run27.rst``) tried a last diode round that reaches the
+spot's nets; its route left 95 violations in the spot after 15 iterations, and the round was taken back.

@@ -291,6 +291,18 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - 0
      - 671,828
      - route_run26.rst, signoff_run26.rst
+   * - 27. Run 26 with a last diode round that keeps its diodes on the dense spot's nets, taken back unless its
+       route ends clean within 15 iterations
+     - ``e87f226`` flow files with the new round (scratch build from run 19's global-route database, 7 threads)
+     - route stage: the round's route ended with 95 violations, all in the dense spot, and was taken back; final
+       database as run 26's; no sign-off run; round switched off
+     - +0.277 at ss (the hook's own figures, flow SDC), as run 26
+     - not measured
+     - -0.061 at ff (flow SDC), as run 26
+     - 0 router violations after the take-back
+     - not run
+     - not measured
+     - route_run27.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with
