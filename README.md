@@ -71,7 +71,8 @@ The misses left, each with three or more attempts behind it:
   after routing cannot reach them (runs 22 to 24), and giving the spot room before the route failed five times
   ([runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)). Run 27's last diode round on the spot's nets
   left 95 router violations there after 15 iterations and was taken back
-  ([runs/route_run27.rst](runs/route_run27.rst)).
+  ([runs/route_run27.rst](runs/route_run27.rst)). Not tried yet: a second round of the hook's own kind (diodes off
+  the spot's nets) for the 17 antenna nets outside the spot, 7 of them nets that the repair made.
 - `make check-views`: 3 findings, hold at `s_ahb_hrdata[13]` at ss differs by 9.676 ns between the view and flat
   timing, beyond the read-data row's stated 9.5 ns; the cause is stated (the view carries the latest arrival for
   hold), the bound is not widened.
