@@ -106,6 +106,13 @@ gds``:
 - ``make latency`` (17 cycles on both legs, limit 23), ``make four-state`` and ``make check-register-map``: pass
   (RTL and register map, unchanged since the freeze).
 
+Picture
+-------
+
+``runs/ltem_placed_run26.png``: ``scripts/clock_tree_dump.tcl`` and ``scripts/clock_picture.py placement`` (1600 pixels wide) on
+run 26's final database, in the style of run 19's picture (registers coloured by unit, trunks purple, root nets
+dark grey, 500 um bar in the lower left).
+
 What follows
 ------------
 

@@ -12,16 +12,16 @@ shift, capture). The specification is [doc/specification.rst](doc/specification.
 are in [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Run 19 placement and clock trunks](runs/ltem_placed_run19.png)
+![Run 26 placement and clock trunks](runs/ltem_placed_run26.png)
 
-Run 19 as routed, drawn by `scripts/clock_picture.py` without fill or power grid: the six SRAMs (blue) in two macro
-rows, the logic density in grey in the band between them and in the outer strips, registers coloured by unit
-(uplink pink, downlink red, AXI4 and memory control dark blue, register file violet, coefficient memory green,
-clocks and resets orange, sequencer brown), the clock trunks and test_clk branches in purple and the root nets in
-dark grey. The bar in the lower left is 500 um. Run 15's picture is [runs/ltem_placed_run15.png](runs/ltem_placed_run15.png);
-the full trees of run 14, which runs 15 and 19 build the same way, are in [runs/ltem_clock_trees.png](runs/ltem_clock_trees.png).
-Run 26, the recorded run, is this placement, tree and route with the repair after routing: 116 changed cells and
-437 diodes more.
+Run 26, the recorded run, as routed, drawn by `scripts/clock_tree_dump.tcl` and `scripts/clock_picture.py placement`
+from its final database without fill or power grid: the six SRAMs (blue) in two macro rows, the logic density in
+grey in the band between them and in the outer strips, registers coloured by unit (uplink pink, downlink red, AXI4
+and memory control dark blue, register file violet, coefficient memory green, clocks and resets orange, sequencer
+brown), the clock trunks and test_clk branches in purple and the root nets in dark grey. The bar in the lower left
+is 500 um. It is run 19's placement and tree ([runs/ltem_placed_run19.png](runs/ltem_placed_run19.png)) with the
+repair after routing; run 15's picture is [runs/ltem_placed_run15.png](runs/ltem_placed_run15.png), and the full
+trees of run 14, which runs 15, 19 and 26 build the same way, are in [runs/ltem_clock_trees.png](runs/ltem_clock_trees.png).
 
 ## Release 1.0
 
