@@ -133,13 +133,14 @@ eco-trial: $(FLOW_RESULTS)/5_route.odb
 		REPORTS_DIR=$(abspath $(ECO_OUT))/reports OBJECTS_DIR=$(abspath $(ECO_OUT))/objects \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
-# Hand-off views: GDS, abstract LEF, Liberty of each mode and corner, netlist, SPEF and the three-mode constraints.
+# Hand-off views: GDS, abstract LEF, Liberty of each mode and corner (with its hold library), netlist, SPEF and the
+# three-mode constraints.
 # The small text views are also copied to handoff/, where they are committed.
 HANDOFF ?= build/handoff
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_VIEWS = ltem.lef $(foreach mode,$(HANDOFF_MODES),ltem_$(mode).sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),ltem_$(mode)_$(corner).lib))
+	$(foreach corner,$(HANDOFF_CORNERS),ltem_$(mode)_$(corner).lib ltem_$(mode)_$(corner)_min.lib))
 
 .PHONY: handoff check-views check-lef
 handoff: $(FLOW_RESULTS)/6_final.gds
@@ -169,7 +170,8 @@ check-views:
 		for corner in $(HANDOFF_CORNERS); do \
 			for source in flat view; do \
 				SOURCE=$$source MODE=$$mode CORNER=$$corner NETLIST=$(HANDOFF)/ltem.v SPEF=$(HANDOFF)/ltem.spef \
-				VIEWS=$(FLOW_OUT)/views LIBERTY=handoff/ltem_$${mode}_$$corner.lib CONSTRAINTS=handoff/ltem_$$mode.sdc \
+				VIEWS=$(FLOW_OUT)/views LIBERTY=handoff/ltem_$${mode}_$$corner.lib \
+				LIBERTY_MIN=handoff/ltem_$${mode}_$${corner}_min.lib CONSTRAINTS=handoff/ltem_$$mode.sdc \
 				RESULTS=$(HANDOFF)/check/$${mode}_$${corner}_$$source.tsv \
 				sta -no_init -no_splash -threads 4 -exit scripts/view_timing.tcl \
 				> $(HANDOFF)/check/$${mode}_$${corner}_$$source.log || exit 1; \

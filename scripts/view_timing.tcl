@@ -1,7 +1,7 @@
 # Worst setup and hold slack of each edge at every port of the block, flat or against its timing view, in one
 # mode at one corner
 # SOURCE=flat MODE=func CORNER=ss_100C_1v60 NETLIST=... SPEF=... VIEWS=... CONSTRAINTS=... RESULTS=... sta -exit scripts/view_timing.tcl
-# SOURCE=view MODE=func CORNER=ss_100C_1v60 NETLIST=... LIBERTY=... CONSTRAINTS=... RESULTS=... sta -exit scripts/view_timing.tcl
+# SOURCE=view MODE=func CORNER=ss_100C_1v60 NETLIST=... LIBERTY=... LIBERTY_MIN=... CONSTRAINTS=... RESULTS=... sta -exit scripts/view_timing.tcl
 set source $::env(SOURCE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -43,6 +43,8 @@ if {$source eq "flat"} {
         puts "Liberty at $corner: $library"
         read_liberty $library
     }
+    puts "Liberty at $corner for hold: $::env(LIBERTY_MIN)"
+    read_liberty -min $::env(LIBERTY_MIN)
     set top [file rootname $::env(RESULTS)]_top.v
     set channel [open $top w]
     puts $channel "module ltem_view_top ([join [dict keys $ports] {, }]);"

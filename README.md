@@ -73,9 +73,6 @@ The misses left, each with three or more attempts behind it:
   left 95 router violations there after 15 iterations and was taken back
   ([runs/route_run27.rst](runs/route_run27.rst)). Not tried yet: a second round of the hook's own kind (diodes off
   the spot's nets) for the 17 antenna nets outside the spot, 7 of them nets that the repair made.
-- `make check-views`: 3 findings, hold at `s_ahb_hrdata[13]` at ss differs by 9.676 ns between the view and flat
-  timing, beyond the read-data row's stated 9.5 ns; the cause is stated (the view carries the latest arrival for
-  hold), the bound is not widened.
 - Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone broke
   the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake and an RTL
   change after the freeze.
@@ -110,11 +107,15 @@ The misses left, each with three or more attempts behind it:
 
 SRAM timing and power come from typical-only views, so every figure that involves an SRAM is an estimate.
 
+Each hand-off Liberty view now comes with a hold library (`handoff/ltem_MODE_CORNER_min.lib`, read with
+`read_liberty -min`) whose clock-to-output arcs carry the earliest arrivals, since `write_timing_model` gives the
+latest only. With it `make check-views` passes on run 26's views: hold at the outputs is within 0.160 ns of flat
+timing, where `s_ahb_hrdata[13]` was 9.676 ns optimistic before ([handoff/README.rst](handoff/README.rst)).
+
 Other open items: review finding L4 (the shift select's repeaters stay where placement left them when the tree step
 moves the clk_dsp controller, and only the flow SDC times the test gates' enable).
 
-Known weaknesses: the hand-off Liberty views hold only the latest clock-to-output arrival, so they are optimistic
-for hold at the outputs, and setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
+Known weaknesses: setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
 setting, since the tree step's own session read test_clk without its wires; the SRAM Liberty views are typical
 only; the range model and the noise source repeat one carry-save helper; the cell count is about twice the plan's
 estimate; CI takes longer than its 20-minute aim. Every corner of the flow and of the project's own timing scripts
