@@ -118,7 +118,8 @@ export LTEM_PADS_HCLK = 3
 # sign-off found 67 antenna nets (127), 698 slew and 12 capacitance pins at ss (1,286 and 18). But the hook's
 # extractions dropped the router's patches, and sign-off failed on 1,789 met3 minimum-area results (runs/route_run25.rst).
 # The hook's extraction now lays every wire back with its patches. Run 26, the recorded run, is run 25 with that:
-# routing and DRC clean, the other figures as run 25's (runs/route_run26.rst).
+# routing and DRC clean, the other figures as run 25's (runs/route_run26.rst). A second diode round of the same kind
+# took run 26's route from 67 to 61 antenna nets, and its route ended clean (run 28, runs/route_run28.rst).
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 40
@@ -136,7 +137,7 @@ export LTEM_PR_KEEP_OUT_NETS = 1
 export LTEM_PR_HOLD_EXTRA = 0.15
 export LTEM_PR_HOLD_EXTRA_PORTS = s_ahb_* hresetn
 export LTEM_PR_HOLD_EXTRA_CLOCK = hclk
-export LTEM_PR_ANTENNA_ROUNDS = 1
+export LTEM_PR_ANTENNA_ROUNDS = 2
 # A last diode round that keeps its diodes on the dense spot's nets too, taken back unless its route ends clean
 # within LTEM_PR_SPOT_ROUTE_ITERATIONS. Run 27 ended it with 95 router violations, all in the spot, after 15
 # iterations, and took it back (runs/route_run27.rst), so it is switched off.
