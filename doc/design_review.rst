@@ -230,17 +230,21 @@ at 8 taps, and planned means that the run is not yet made.
        the reset, since the synchronized level resets low, and after the
        16-cycle idle wait it reads the stale high dsp_up as a start. Write
        bursts go out 555 ns after the reset with clk_dsp still stopped.
-     - None landed. A change that leaves the wait only once the
-       synchronized level has been seen low (four cycles, the count running
-       on into the idle wait) passed this run and the 18 bench runs, but
-       broke ``reset_short``: a rst_mem_n that ends while a freshly reset
-       clk_dsp side already holds dsp_up high then restarts only after that
+     - None landed. A first change on the clk_mem side alone (leave the
+       wait only once the synchronized level has been seen low) passed this
+       run but broke ``reset_short``: a rst_mem_n that ends while a freshly
+       reset clk_dsp side already holds dsp_up high restarted only after that
        side's 127-cycle retry, 149 and 155 clk_dsp cycles against 50 to 52.
        The clk_mem side cannot tell that request from the stale level of a
-       stopped clk_dsp, so the fix needs both sides of the handshake (for
-       example a flag from the clk_mem side that makes a waiting clk_dsp side
-       drop dsp_up at once) and a new restart latency in the specification.
-       The change was taken out again, and the RTL stays as frozen.
+       stopped clk_dsp. A second change works on both sides: the clk_mem
+       synchronizer of dsp_up resets to 1, and from its reset until it has
+       seen dsp_up low the clk_mem side holds a new level, mem_waiting, which
+       makes clk_dsp drop a held dsp_up at once. On RTL it passes this run,
+       the bench, coverage, mutants and ``reset_short`` with seeds 1 to 80,
+       with the restart after rst_mem_n one clk_mem cycle shorter (49 to 51
+       clk_dsp cycles). It needs the block rebuilt from synthesis, and that
+       rebuild (run 29) did not converge in detailed routing, so the RTL
+       stays as frozen (``runs/route_run29.rst``).
      - bench ``mem_reset_dsp_stopped`` by ``make bench-misses``
      - fails
    * - L4

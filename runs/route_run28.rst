@@ -1,0 +1,41 @@
+Run 28: a second diode round of the hook's own kind
+===================================================
+
+Run 26 (``runs/route_run26.rst``) ended with 67 antenna nets. Run 27's probe put 50 of them on nets routed through
+the band's dense spot, whose diodes the hook's round takes out again, and 17 elsewhere: 7 nets that the repair
+itself made, 9 nets outside the spot and one clock net. Run 28 gives those a second round of the same kind
+(``LTEM_PR_ANTENNA_ROUNDS = 2``): ``repair_antennas`` with a ratio margin of 10, the diodes on the spot's nets or
+standing in the spot removed again, every other wire laid back, and only the nets with a new diode routed again.
+
+It was built in a scratch build from run 19's global-route database, with commit ``370a7bb``'s flow files and the
+second round, on 8 threads: ``make route`` from 14:36 to 16:34 UTC.
+
+- Every step up to the second round repeated run 26: the first detailed route reached 0 violations at its 22nd
+  iteration, the repair's figures and its reroute were run 26's, and the first round put 579 diodes, took 142 out
+  again and routed 105 nets again, with 0 violations.
+- The second round put 300 diodes and took 143 out again (on the spot's nets or standing there). 891 wires were
+  laid back and 20 nets with a new diode were routed again, with 0 router violations.
+- The router session's ``check_antennas`` counted 61 antenna nets after the two rounds, against 67 after one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the hook's own, flow SDC, its extraction)
+     - Run 26
+     - Run 28
+   * - Antenna nets after the diode rounds
+     - 67
+     - 61
+   * - Router violations after the last round
+     - 0
+     - 0
+   * - Setup at ss / hold at ff
+     - +0.277 / -0.061 ns
+     - +0.277 / -0.061 ns
+   * - Slew / capacitance misses at ss
+     - 604 / 11
+     - 605 / 11
+
+The second round leaves 6 antenna nets fewer, and its route ends clean, so the flow takes two rounds. Which of the
+61 nets run through the spot was not counted. Run 28 is the recorded run: its GDS, the hand-off views, the project's
+own scripts and the full sign-off run are on its final database (``runs/signoff_run28.rst``).
