@@ -313,7 +313,7 @@ at 8 taps, and planned means that the run is not yet made.
        capacitance and a buffer at each overloaded SRAM output in the ECO
        stage.
      - sign-off electrical and antenna
-     - open: run 15 buffers 66 SRAM outputs, repairs with 20% margin and inserts 6,023 diodes at global route; antenna nets fall from 842 to 147, but the router leaves 145 violations in one dense spot, whose detours give 1,821 slew and 17 capacitance misses at ss, and one SRAM output is at 34.0 fF (runs/route_run15.rst). Run 16, a trial with a second slew repair after the diodes, took the slew misses at ss to 149 pins but missed setup by 2.817 ns on one SRAM output path behind 26 repeaters, and was set back (runs/route_run16.rst). Run 17 added a setup repair after that repair: 285 slew and 3 capacitance misses at ss, 147 antenna nets, setup -0.252 ns on one routed net of 779 fF; set back for its setup and hold misses (runs/route_run17.rst). Run 18 repaired inside the detailed-route session on extracted parasitics (flow/post_route.tcl): slew misses 230 to 38 and capacitance 3 to 0 on the flow's own extraction, setup -0.075 to +0.071 ns at ss, and the router took the changes back in the session; the run did not reach its final database within the session and has no sign-off run, so the repair is switched off (runs/route_run18.rst). Run 19's route converges (0 router violations, DRC and LVS clean): 127 antenna nets, 1,286 slew and 18 capacitance misses at ss remain, the worst an SRAM output net at 304.4 fF (runs/route_run19.rst). Runs 22 and 23 repaired run 19's route inside its session and buffered each net left over a limit at its driver (the SRAM output among them): 1,019 slew and 16 capacitance misses at ss went to 0 on the hook's extraction and estimates, but the reroutes of 320 and 223 changed cells went from 26,886 and 19,485 violations to 3,519 and 1,034 in 9 and 13 iterations, over nine tenths of them in the dense spot, and were stopped; no sign-off run. Run 24 took the changes inside the spot back before the reroute; its reroute still went from 16,322 to 2,185 violations in six iterations, 92% of them in the spot, and was stopped (runs/route_run22.rst). Run 25 also kept the nets routed through the spot out of the repair, the reroute and one diode round after routing: both reroutes reached 0 router violations, and its sign-off run found 67 antenna nets, 698 slew and 12 capacitance misses at ss, the SRAM output at 29.58 fF at tt; but the hook's extraction had dropped the router's patches, and the run failed routing and DRC on 1,789 met3 minimum-area results, so it was not kept (runs/route_run25.rst). Run 26, the recorded run, is run 25 with the extraction laying every wire back with its patches: routing and DRC clean, 67 antenna nets (50 of them through the spot), 698 slew and 12 capacitance misses at ss, 74 and 1 at tt, the SRAM output at 29.58 fF at tt against 27.56 fF (runs/route_run26.rst, runs/signoff_run26.rst)
+     - open: run 15 buffers 66 SRAM outputs, repairs with 20% margin and inserts 6,023 diodes at global route; antenna nets fall from 842 to 147, but the router leaves 145 violations in one dense spot, whose detours give 1,821 slew and 17 capacitance misses at ss, and one SRAM output is at 34.0 fF (runs/route_run15.rst). Run 16, a trial with a second slew repair after the diodes, took the slew misses at ss to 149 pins but missed setup by 2.817 ns on one SRAM output path behind 26 repeaters, and was set back (runs/route_run16.rst). Run 17 added a setup repair after that repair: 285 slew and 3 capacitance misses at ss, 147 antenna nets, setup -0.252 ns on one routed net of 779 fF; set back for its setup and hold misses (runs/route_run17.rst). Run 18 repaired inside the detailed-route session on extracted parasitics (flow/post_route.tcl): slew misses 230 to 38 and capacitance 3 to 0 on the flow's own extraction, setup -0.075 to +0.071 ns at ss, and the router took the changes back in the session; the run did not reach its final database within the session and has no sign-off run, so the repair is switched off (runs/route_run18.rst). Run 19's route converges (0 router violations, DRC and LVS clean): 127 antenna nets, 1,286 slew and 18 capacitance misses at ss remain, the worst an SRAM output net at 304.4 fF (runs/route_run19.rst). Runs 22 and 23 repaired run 19's route inside its session and buffered each net left over a limit at its driver (the SRAM output among them): 1,019 slew and 16 capacitance misses at ss went to 0 on the hook's extraction and estimates, but the reroutes of 320 and 223 changed cells went from 26,886 and 19,485 violations to 3,519 and 1,034 in 9 and 13 iterations, over nine tenths of them in the dense spot, and were stopped; no sign-off run. Run 24 took the changes inside the spot back before the reroute; its reroute still went from 16,322 to 2,185 violations in six iterations, 92% of them in the spot, and was stopped (runs/route_run22.rst). Run 25 also kept the nets routed through the spot out of the repair, the reroute and one diode round after routing: both reroutes reached 0 router violations, and its sign-off run found 67 antenna nets, 698 slew and 12 capacitance misses at ss, the SRAM output at 29.58 fF at tt; but the hook's extraction had dropped the router's patches, and the run failed routing and DRC on 1,789 met3 minimum-area results, so it was not kept (runs/route_run25.rst). Run 26 is run 25 with the extraction laying every wire back with its patches: routing and DRC clean, 67 antenna nets (50 of them through the spot), 698 slew and 12 capacitance misses at ss, 74 and 1 at tt, the SRAM output at 29.58 fF at tt against 27.56 fF (runs/route_run26.rst, runs/signoff_run26.rst). Run 27's diode round on the spot's nets did not route clean and was taken back (runs/route_run27.rst). Run 28, the recorded run, adds a second diode round off the spot's nets: 61 antenna nets, 699 slew and 12 capacitance misses at ss, the SRAM output unchanged, since the repair's buf_16 at its pin has 13.6 fF of input (runs/route_run28.rst, runs/signoff_run28.rst)
    * - K1
      - high
      - A trunk of 927 um (about 0.75 ns) put ahead of the same root, region

@@ -39,3 +39,9 @@ second round, on 8 threads: ``make route`` from 14:36 to 16:34 UTC.
 The second round leaves 6 antenna nets fewer, and its route ends clean, so the flow takes two rounds. Which of the
 61 nets run through the spot was not counted. Run 28 is the recorded run: its GDS, the hand-off views, the project's
 own scripts and the full sign-off run are on its final database (``runs/signoff_run28.rst``).
+
+Against run 26's sign-off run, run 28's gives 61 antenna nets (67), slew misses 699 / 74 / 0 at ss / tt / ff (698 /
+74 / 0), capacitance misses 12 / 1 / 1 (the same), clock slew 191.5 ps at tt (191.11 ps), setup +0.258 ns and hold
++0.039 ns (+0.038 ns). The own scripts give run 26's figures to within 8 ps: clk_dsp insertion 4.032 ns at ss (4.025
+ns), skew 0.781 ns (0.774 ns), test_clk across the trees 0.880 ns (0.872 ns). The second round's diodes and their
+rerouted nets are the only difference between the two databases.

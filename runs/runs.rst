@@ -303,6 +303,28 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - not run
      - not measured
      - route_run27.rst
+   * - 28. Run 26 with a second diode round of the same kind; the recorded run
+     - ``370a7bb`` flow files with ``LTEM_PR_ANTENNA_ROUNDS = 2`` (``f55e3aa``; scratch build from run 19's
+       global-route database, 8 threads)
+     - GDS and the full sign-off run (OPEN: antenna, clocks, electrical; 26 passed); recorded
+     - +0.258 (sign-off, worst over every mode)
+     - not measured
+     - +0.039
+     - 0 router violations after the reroute and after each diode round; sign-off routing check 0
+     - 0
+     - 672,221
+     - route_run28.rst, signoff_run28.rst
+   * - 29. The block rebuilt from synthesis with the both-sided fix of review finding L3, on run 28's flow with a
+       ``buf_4`` at SRAM outputs in the repair
+     - scratch clone of ``b95a920`` with the RTL change (not in the repository)
+     - detailed route stopped after its 15th iteration at 426 violations, 314 of them by the AXI4 pins
+     - +0.02 at the end of the global-route stage (flow SDC)
+     - not measured
+     - +0.05 at the end of the global-route stage (flow SDC)
+     - global route 0
+     - not run
+     - not measured
+     - route_run29.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

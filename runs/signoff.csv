@@ -1,16 +1,16 @@
 name,figure,value
 ltem,bench_leg_msps,10
-ltem,cell_area_um2,671828
+ltem,cell_area_um2,672221
 ltem,core_area_um2,2.64985e+06
 ltem,die_area_um2,2.75282e+06
 ltem,die_aspect,1.25
 ltem,excepted_endpoints,34042
 ltem,exceptions,56
-ltem,hold_slack_ns,0.037533
+ltem,hold_slack_ns,0.038844
 ltem,max_delays_ns,28.833
 ltem,period_ns,12.5
-ltem,power_mw,94.4301
+ltem,power_mw,94.4342
 ltem,setup_slack_ns,0.258332
 ltem,synth_cells,76511
 ltem,timed_endpoints,78355
-ltem,wire_length_um,3.12185e+06
+ltem,wire_length_um,3.12206e+06

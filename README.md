@@ -14,14 +14,15 @@ are in [doc/interface.rst](doc/interface.rst), and the review findings with thei
 
 ![Run 26 placement and clock trunks](runs/ltem_placed_run26.png)
 
-Run 26, the recorded run, as routed, drawn by `scripts/clock_tree_dump.tcl` and `scripts/clock_picture.py placement`
-from its final database without fill or power grid: the six SRAMs (blue) in two macro rows, the logic density in
-grey in the band between them and in the outer strips, registers coloured by unit (uplink pink, downlink red, AXI4
-and memory control dark blue, register file violet, coefficient memory green, clocks and resets orange, sequencer
-brown), the clock trunks and test_clk branches in purple and the root nets in dark grey. The bar in the lower left
-is 500 um. It is run 19's placement and tree ([runs/ltem_placed_run19.png](runs/ltem_placed_run19.png)) with the
-repair after routing; run 15's picture is [runs/ltem_placed_run15.png](runs/ltem_placed_run15.png), and the full
-trees of run 14, which runs 15, 19 and 26 build the same way, are in [runs/ltem_clock_trees.png](runs/ltem_clock_trees.png).
+Run 26 as routed, whose placement, tree and routes run 28, the recorded run, keeps with a second round of diodes,
+drawn by `scripts/clock_tree_dump.tcl` and `scripts/clock_picture.py placement` from its final database without fill
+or power grid: the six SRAMs (blue) in two macro rows, the logic density in grey in the band between them and in the
+outer strips, registers coloured by unit (uplink pink, downlink red, AXI4 and memory control dark blue, register
+file violet, coefficient memory green, clocks and resets orange, sequencer brown), the clock trunks and test_clk
+branches in purple and the root nets in dark grey. The bar in the lower left is 500 um. It is run 19's placement and
+tree ([runs/ltem_placed_run19.png](runs/ltem_placed_run19.png)) with the repair after routing; run 15's picture is
+[runs/ltem_placed_run15.png](runs/ltem_placed_run15.png), and the full trees of run 14, which runs 15, 19 and 26
+build the same way, are in [runs/ltem_clock_trees.png](runs/ltem_clock_trees.png).
 
 ## Release 1.0
 
@@ -37,80 +38,88 @@ The GDS is therefore not clean and is released for integration trials only.
 
 ## Status
 
-The design is **not signed off**. The recorded sign-off run is run 26's, `SIGNOFF OPEN` with 26 checks passed and
-antenna, clocks and electrical open ([runs/signoff_run26.rst](runs/signoff_run26.rst),
-[runs/route_run26.rst](runs/route_run26.rst)); the targets table below gives its figures, and every miss stands in
-`signoff/pending` with its figure. Routing, DRC and LVS are clean, setup (+0.258 ns) and hold (+0.038 ns) are met in
-every mode and corner, and every functional check passes.
+The design is **not signed off**. The recorded sign-off run is run 28's, `SIGNOFF OPEN` with 26 checks passed and
+antenna, clocks and electrical open ([runs/signoff_run28.rst](runs/signoff_run28.rst),
+[runs/route_run28.rst](runs/route_run28.rst)); the targets table below gives its figures, and every miss stands in
+`signoff/pending` with its figure. Routing, DRC and LVS are clean, setup (+0.258 ns) and hold (+0.039 ns) are met in
+every mode and corner, and every check of the sign-off's function groups passes. One bench run outside them fails
+and is listed (`mem_reset_dsp_stopped`, below).
 
-Run 26 is run 19's placement, tree and route (commit `fb9f3fe`, [runs/route_run19.rst](runs/route_run19.rst)) with
-the repair after detailed routing switched on (`flow/post_route.tcl`, run inside the router's session as
+Run 28 is run 19's placement, tree and route (commit `fb9f3fe`, [runs/route_run19.rst](runs/route_run19.rst)) with
+the repair after detailed routing (`flow/post_route.tcl`, run inside the router's session as
 `POST_DETAIL_ROUTE_TCL`). On parasitics extracted with the kit's rules it repairs slew and capacitance with 10% in
 hand, puts a `buf_16` at the driver of each net still over a limit and a `buf_8` halfway to loads more than 200 um
 away (the SRAM output among them), repairs setup, legalizes only the changed cells, routes their nets again and
-then puts one round of diodes. The 7,230 nets routed through the band's dense spot (x 700 to 1,200 um, y 500 to 700
-um) stay out of it: no reroute there converged in runs 22 to 24, while with them kept out both reroutes of the
-session reach 0 router violations. Against run 19, antenna nets fell from 127 to 67, slew misses at ss from 1,286 to
-698, capacitance misses at ss from 18 to 12, and the SRAM output u_coef_ram[1] dout0[31] from 304.4 fF to 29.58 fF
-(its limit is 27.56 fF). Run 25 was the same repair; its extraction dropped the router's minimum-area patches
-(1,789 DRC results), which run 26's extraction lays back.
+then puts two rounds of diodes. The 7,230 nets routed through the band's dense spot (x 700 to 1,200 um, y 500 to 700
+um) stay out of it: no reroute there converged in runs 22 to 24, while with them kept out every reroute of the
+session reaches 0 router violations. Against run 19, antenna nets fell from 127 to 61 (67 after one round, run 26),
+slew misses at ss from 1,286 to 699, capacitance misses at ss from 18 to 12, and the SRAM output u_coef_ram[1]
+dout0[31] from 304.4 fF to 29.58 fF (its limit is 27.56 fF).
 
 The misses left, each with three or more attempts behind it:
 
-- clk_dsp and clk_mem insertion (4.025 and 3.244 ns against 3.2 ns) and the skew of every tree (0.613 to 0.774 ns
+- clk_dsp and clk_mem insertion (4.032 and 3.244 ns against 3.2 ns) and the skew of every tree (0.615 to 0.781 ns
   against 0.6 ns): the distribution was redesigned as the revised plan directs (trunk, root at the centroid of the
   sinks, three fixed levels, test_clk balanced to the roots); the trials are in
   [runs/clock_distribution.rst](runs/clock_distribution.rst) and [runs/trial_clock_tree.rst](runs/trial_clock_tree.rst).
   The trunk and the controller take about 1.4 ns of clk_dsp's insertion before the tree.
-- Clock slew at tt (191.11 ps against 150 ps at 336 pins): leaf gate copies (`sdlclkp_4`, the largest gate) drive
+- Clock slew at tt (191.5 ps against 150 ps at 336 pins): leaf gate copies (`sdlclkp_4`, the largest gate) drive
   eight registers over up to 80 um. Groups within 40 um met it (run 15, 143.9 ps) but crowd the dense spot, where
   run 15's router stopped with 145 violations; trial 21 allowed more than six registers only within 40
   um and overflowed at global route with setup -0.88 ns ([runs/route_run20.rst](runs/route_run20.rst)); the gate
   split after routing put 33 of its 56 copies in the spot and its reroute did not converge (run 22).
-- Antennas, slew and capacitance, mostly on the nets through the dense spot (50 of the 67 antenna nets): the repair
-  after routing cannot reach them (runs 22 to 24), and giving the spot room before the route failed five times
+- Antennas, slew and capacitance, mostly on the nets through the dense spot: the repair after routing cannot reach
+  them (runs 22 to 24), and giving the spot room before the route failed five times
   ([runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)). Run 27's last diode round on the spot's nets
   left 95 router violations there after 15 iterations and was taken back
-  ([runs/route_run27.rst](runs/route_run27.rst)). Not tried yet: a second round of the hook's own kind (diodes off
-  the spot's nets) for the 17 antenna nets outside the spot, 7 of them nets that the repair made.
-- Review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`): a fix on the clk_mem side alone broke
-  the restart latency of `reset_short` and was taken out; the fix needs both sides of the handshake and an RTL
-  change after the freeze.
+  ([runs/route_run27.rst](runs/route_run27.rst)), and run 28's second round of the hook's own kind cleared 6 more
+  nets. The SRAM output u_coef_ram[1] dout0[31] stays 2 fF over its limit at tt and ff because the repair's
+  `buf_16` at its pin has 13.6 fF of input alone; a `buf_4` there (2.4 fF, as the global-route stage already puts at
+  SRAM outputs) was prepared for run 29 but never reached, so it is not in the flow yet.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Slower leg's output rate | at least 10 MS/s | 10.0 MS/s | run 26 sign-off, goals |
-| Bench runs, RTL and netlists | all pass | 18 of 18 on RTL; synthesized and final netlists pass (24 of 24) | run 26 sign-off, bench and gatesim |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 99.1% | run 26 sign-off, coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | run 26 sign-off, mutants |
-| Outline | 5:4, at most 2,752,820 um2 | die 1855.00 x 1484.00 um (2,752,820 um2) | run 26 sign-off, goals |
-| Starting utilization | 45% | 44.8% (590,157 um2 of cells and taps) | runs 15, 19 and 26 (one placement), floorplan check |
-| Region density | band at most 64%, south channel at most 25% | band 63.7%, channel 11.9% at placement; 82.1% and 85.5% in the dense spot's 200 x 140 um windows after global route (run 15's flow: 87.0% and 91.1%) | run 15 and run 19 placement (the same), floorplan check; runs/route_run19.rst |
-| Scan chains | 8, within 5% | 1,024 to 1,025 flops, 2 lockup latches; shift simulation passes on all 8 | run 19 floorplan check (run 26's placement); run 26, `make scan-shift` |
-| Setup slack, ss_100C_1v60 | at least 0 in every mode | +0.258 ns, worst over every mode | run 26 sign-off, slack |
-| Hold slack, every corner | at least 0 in every mode | +0.038 ns, worst over every mode and corner (capture at ff); removal passes | run 26 sign-off, slack |
-| clk_dsp, clk_mem insertion, every mode | at most 3.2 ns | **missed**: func 4.025 and 3.244 ns; shift on test_clk 4.218 and 4.189 ns (ss); every row at ff passes | run 26, `make clock-insertion` |
-| hclk insertion, every mode | at most 4.0 ns | func 2.831 ns; shift and capture on test_clk 3.959 ns (ss) | run 26, `make clock-insertion` |
-| Skew within each domain | at most 0.6 ns | **missed**: clk_dsp 0.774, clk_mem 0.740, hclk 0.613 ns (ss); test_clk across the trees 0.872 ns (ss), 0.354 ns (ff) | run 26, `make clock-insertion` |
-| Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner | run 26 sign-off, clocks |
-| Clock slew at tt | at most 150 ps | **missed**: 191.11 ps at u_regs.up_seg_d2[40], 336 of 8,215 clock pins over, behind 42 gate copies of 8 or 9 registers and one trunk net (run 19: 196.19 ps; run 15: 143.9 ps) | run 26 sign-off, clocks |
-| Gray pointer bit spread | at most 4 ns | passes: 8 buses of 80 bits within 4.0 ns at ss and ff | run 26, `make gray-spread` |
-| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs | `make latency` on the frozen RTL, rerun with run 26 |
-| Two pulses per trigger, no runt | 200 triggers per fast domain | passes at zero delay and with SDF at ss and ff: 2 fast pulses per trigger, shortest low 6.090 ns at ss against 5.625 ns (clk_dsp) | run 26, `make trigger` |
-| No control output unknown after reset | four-state simulation | pass | `make four-state` on the frozen RTL, rerun with run 26 |
-| Static IR drop | at most 2.5% per rail | passes, with ideal supplies at the met5 pins | run 26 sign-off, ir |
-| Power, workload at tt | reported | 94.43 mW (estimate: the SRAMs' power comes from typical-only views) | run 26 sign-off, power |
-| DRC | clean | clean (kit deck) | run 26 sign-off, drc |
-| Routing, LVS | clean | 0 router violations; LVS clean | run 26 sign-off, routing and lvs |
-| Antennas | within the rules | **missed**: 67 nets over the ratio, 50 of them routed through the band's dense spot (run 19: 127; run 15: 147) | run 26 sign-off, antenna |
-| Slew, capacitance | within the rules | **missed**: 698 slew misses at ss, 74 at tt, none at ff (run 19: 1,286, 92, 0); 12 capacitance misses at ss, worst 293.8 fF against 198.7 fF on a net through the dense spot, and 1 at tt and ff, the SRAM output u_coef_ram[1] dout0[31] at 29.58 fF against 27.56 fF (run 19: 18 misses, that output at 304.4 fF) | run 26 sign-off, electrical |
-
-SRAM timing and power come from typical-only views, so every figure that involves an SRAM is an estimate.
+One miss has fewer than three attempts: review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`),
+where a `rst_mem_n` while clk_dsp is stopped starts a stream on its own. A first fix on the clk_mem side alone
+broke the restart latency of `reset_short`. A second, on both sides of the handshake (a new level `mem_waiting`
+from the clk_mem side that makes clk_dsp drop a held `dsp_up`), passes that run, the bench, coverage, mutants and
+`reset_short` with seeds 1 to 80 on RTL, with the restart after `rst_mem_n` one clk_mem cycle shorter. It needs the
+block rebuilt from synthesis. Run 29 did that, and its first detailed route stood at 426 violations after 15
+iterations, 314 of them in a new congested area by the AXI4 pins, so it was stopped and the RTL stays as frozen
+([runs/route_run29.rst](runs/route_run29.rst)).
 
 Each hand-off Liberty view now comes with a hold library (`handoff/ltem_MODE_CORNER_min.lib`, read with
 `read_liberty -min`) whose clock-to-output arcs carry the earliest arrivals, since `write_timing_model` gives the
-latest only. With it `make check-views` passes on run 26's views: hold at the outputs is within 0.160 ns of flat
-timing, where `s_ahb_hrdata[13]` was 9.676 ns optimistic before ([handoff/README.rst](handoff/README.rst)).
+latest only. With it `make check-views` passes on run 28's views: hold at the outputs is within 0.160 ns of flat
+timing, where `s_ahb_hrdata[13]` was 9.676 ns optimistic on run 26 ([handoff/README.rst](handoff/README.rst)).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Slower leg's output rate | at least 10 MS/s | 10.0 MS/s | run 28 sign-off, goals |
+| Bench runs, RTL and netlists | all pass | 18 of 18 on RTL; synthesized and final netlists pass (24 of 24) | run 28 sign-off, bench and gatesim |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 99.1% | run 28 sign-off, coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | run 28 sign-off, mutants |
+| Outline | 5:4, at most 2,752,820 um2 | die 1855.00 x 1484.00 um (2,752,820 um2) | run 28 sign-off, goals |
+| Starting utilization | 45% | 44.8% (590,157 um2 of cells and taps) | runs 15, 19, 26 and 28 (one placement), floorplan check |
+| Region density | band at most 64%, south channel at most 25% | band 63.7%, channel 11.9% at placement; 82.1% and 85.5% in the dense spot's 200 x 140 um windows after global route (run 15's flow: 87.0% and 91.1%) | run 15 and run 19 placement (the same), floorplan check; runs/route_run19.rst |
+| Scan chains | 8, within 5% | 1,024 to 1,025 flops, 2 lockup latches; shift simulation passes on all 8 | run 19 floorplan check (run 28's placement); run 28, `make scan-shift` |
+| Setup slack, ss_100C_1v60 | at least 0 in every mode | +0.258 ns, worst over every mode | run 28 sign-off, slack |
+| Hold slack, every corner | at least 0 in every mode | +0.039 ns, worst over every mode and corner; removal passes | run 28 sign-off, slack |
+| clk_dsp, clk_mem insertion, every mode | at most 3.2 ns | **missed**: func 4.032 and 3.244 ns; shift on test_clk 4.226 and 4.189 ns (ss); every row at ff passes | run 28, `make clock-insertion` |
+| hclk insertion, every mode | at most 4.0 ns | func 2.833 ns; shift and capture on test_clk 3.961 ns (ss) | run 28, `make clock-insertion` |
+| Skew within each domain | at most 0.6 ns | **missed**: clk_dsp 0.781, clk_mem 0.740, hclk 0.615 ns (ss); test_clk across the trees 0.880 ns (ss), 0.357 ns (ff) | run 28, `make clock-insertion` |
+| Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner | run 28 sign-off, clocks |
+| Clock slew at tt | at most 150 ps | **missed**: 191.5 ps at u_regs.up_seg_d2[40], 336 of 8,215 clock pins over, behind 42 gate copies of 8 or 9 registers and one trunk net (run 19: 196.19 ps; run 15: 143.9 ps) | run 28 sign-off, clocks |
+| Gray pointer bit spread | at most 4 ns | passes: 8 buses of 80 bits within 4.0 ns at ss and ff | run 28, `make gray-spread` |
+| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs | `make latency` on the frozen RTL, rerun with run 28 |
+| Two pulses per trigger, no runt | 200 triggers per fast domain | passes at zero delay and with SDF at ss and ff: 2 fast pulses per trigger, shortest low 6.090 ns at ss against 5.625 ns (clk_dsp) | run 28, `make trigger` |
+| No control output unknown after reset | four-state simulation | pass | `make four-state` on the frozen RTL, rerun with run 28 |
+| Static IR drop | at most 2.5% per rail | passes, with ideal supplies at the met5 pins | run 28 sign-off, ir |
+| Power, workload at tt | reported | 94.43 mW (estimate: the SRAMs' power comes from typical-only views) | run 28 sign-off, power |
+| DRC | clean | clean (kit deck) | run 28 sign-off, drc |
+| Routing, LVS | clean | 0 router violations; LVS clean | run 28 sign-off, routing and lvs |
+| Antennas | within the rules | **missed**: 61 nets over the ratio (run 26, one diode round: 67, 50 of them routed through the band's dense spot; run 19: 127; run 15: 147) | run 28 sign-off, antenna |
+| Slew, capacitance | within the rules | **missed**: 699 slew misses at ss, 74 at tt, none at ff (run 19: 1,286, 92, 0); 12 capacitance misses at ss, worst 293.8 fF against 198.7 fF on a net through the dense spot, and 1 at tt and ff, the SRAM output u_coef_ram[1] dout0[31] at 29.58 fF against 27.56 fF (run 19: 18 misses, that output at 304.4 fF) | run 28 sign-off, electrical |
+
+SRAM timing and power come from typical-only views, so every figure that involves an SRAM is an estimate.
 
 Other open items: review finding L4 (the shift select's repeaters stay where placement left them when the tree step
 moves the clk_dsp controller, and only the flow SDC times the test gates' enable).
@@ -121,7 +130,10 @@ only; the range model and the noise source repeat one carry-save helper; the cel
 estimate; CI takes longer than its 20-minute aim. Every corner of the flow and of the project's own timing scripts
 reads its own copy of the SRAM Liberty. The repair after routing runs only inside the router's session: a routed
 database read into a new session does not route again (`DRT-1010`, then 671,208 violations in a probe on run 25's
-database, [runs/route_run27.rst](runs/route_run27.rst)).
+database, [runs/route_run27.rst](runs/route_run27.rst)). The route that converges belongs to run 19's placement:
+the block rebuilt from synthesis with a small RTL change (run 29) placed differently and its router stood at 426
+violations after 15 iterations, against run 19's 8, so any change before routing must expect to redo the routing
+work ([runs/route_run29.rst](runs/route_run29.rst)).
 
 The closure runs before run 26, each with what it changed and gave, are told in
 [runs/closure_history.md](runs/closure_history.md); the run table is [runs/runs.rst](runs/runs.rst).
