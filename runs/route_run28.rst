@@ -48,9 +48,9 @@ rerouted nets are the only difference between the two databases.
 
 A probe on run 28's final database, in OpenROAD with its SPEF at tt_025C_1v80 and ``constraints/ltem_func.sdc``,
 looked at the SRAM output that stays over its limit. ``u_coef_ram[1]`` ``dout0[31]`` drives 15.53 fF of wire to the
-repair's ``buf_16`` 62 um away (``ltem_pr_drive12001``), whose input adds 12.97 to 14.31 fF: 29.84 fF against
-27.56 fF in the probe (sign-off: 29.58 fF). With that cell replaced by a ``buf_4`` in the probe, the output fell
-under its limit, and the buffer's output slew rose from 0.039 to 0.058 ns. The same probe also finds ``dout0[26]``
-at 29.93 fF, 25.31 fF of it wire to two hold delay cells 50 to 90 um from the pin, which sign-off's run does not
-count over the limit. The ``buf_4`` at SRAM outputs was prepared in run 29's flow, which never reached the repair
-(``runs/route_run29.rst``), so it is not in the flow yet.
+repair's ``buf_16`` (``ltem_pr_drive12001``) 51 um across and 41 um up from the pin, whose input adds 12.97 to 14.31
+fF: 29.84 fF against 27.56 fF in the probe (sign-off: 29.58 fF). With that cell replaced by a ``buf_4`` in the
+probe, the output fell under its limit, and the buffer's output slew rose from 0.039 to 0.058 ns. The same probe
+also finds ``dout0[26]`` at 29.93 fF, 25.31 fF of it wire to two hold delay cells 50 to 90 um from the pin, which
+sign-off's run does not count over the limit. The ``buf_4`` at SRAM outputs was prepared in run 29's flow, which
+never reached the repair (``runs/route_run29.rst``), so it is not in the flow yet.
