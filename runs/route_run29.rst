@@ -63,14 +63,13 @@ diode rounds after routing) and a ``buf_4`` in place of the repair's ``buf_16`` 
      - 68,541, 45,218, 42,744, 15,185, 6,647, 3,816, 2,818, 2,220, 1,727, 1,460, 924, 576, 556, 474, 467, 426
 
 The floorplan check passed on run 29's placement (utilization 44.8%, band density 63.7%, eight chains of 1,024 to
-1,026 flops). The route was stopped after its 15th iteration at 17:52 UTC, since it was no longer converging and could
-not have ended, with the repair, in time for a sign-off run in the session. The repair after routing, and with it
-the ``buf_4``, was never reached. The router's report after the 15th
-iteration puts 314 of the 426 violations at x 1,600 to 1,800 um, y 600 to 800 um, by the east edge where the AXI4
-pins are, and 106 in the band's dense spot (x 700 to 1,200 um, y 500 to 700 um); 289 are shorts and 137 metal
-spacing. Runs 14 to 19 had every violation in the dense spot. So the new netlist's placement makes a second
-congested area that run 19's placement does not have, and the route that converges is particular to run 19's
-placement.
+1,026 flops). The route was stopped after its 15th iteration at 17:52 UTC, since it was no longer converging and
+could not have ended with the repair and a sign-off run in the time left. The repair after routing, and with it the
+``buf_4``, was never reached. The router's report after the 15th iteration puts 314 of the 426 violations at x 1,600
+to 1,800 um, y 600 to 800 um, by the east edge where the AXI4 pins are, and 106 in the band's dense spot (x 700 to
+1,200 um, y 500 to 700 um); 289 are shorts and 137 metal spacing. Runs 14 to 19 had every violation in the dense
+spot. So the new netlist's placement makes a second congested area that run 19's placement does not have, and the
+route that converges is particular to run 19's placement.
 
 The fix stays out of the repository's RTL until a rebuild routes clean, since the recorded layout must match it.
 The bench run ``mem_reset_dsp_stopped`` stays a listed miss.
