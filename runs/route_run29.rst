@@ -67,9 +67,9 @@ The floorplan check passed on run 29's placement (utilization 44.8%, band densit
 could not have ended with the repair and a sign-off run in the time left. The repair after routing, and with it the
 ``buf_4``, was never reached. The router's report after the 15th iteration puts 314 of the 426 violations at x 1,600
 to 1,800 um, y 600 to 800 um, by the east edge where the AXI4 pins are, and 106 in the band's dense spot (x 700 to
-1,200 um, y 500 to 700 um); 289 are shorts and 137 metal spacing. Runs 14 to 19 had every violation in the dense
-spot. So the new netlist's placement makes a second congested area that run 19's placement does not have, and the
-route that converges is particular to run 19's placement.
+1,200 um, y 500 to 700 um); 289 are shorts and 137 metal spacing. The dense spot held every router violation of runs
+14 to 18 (``runs/route_run19.rst``). So the new netlist's placement makes a second congested area that run 19's
+placement does not have, and the route that converges is particular to run 19's placement.
 
 The fix stays out of the repository's RTL until a rebuild routes clean, since the recorded layout must match it.
 The bench run ``mem_reset_dsp_stopped`` stays a listed miss.
