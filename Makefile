@@ -21,8 +21,12 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_RESULTS = $(FLOW_OUT)/results
 FLOW_STAMPS = $(FLOW_OUT)/stamps
 
+# LTEM_ECO_TCL names an ECO that the route stage applies in the router's session (make handshake)
+LTEM_ECO_TCL ?=
+
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(if $(LTEM_ECO_TCL),LTEM_ECO_TCL=$(abspath $(LTEM_ECO_TCL))) \
 	LTEM_OUT=$(abspath $(FLOW_OUT)) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	WORK_HOME=$(abspath $(FLOW_OUT)) \
@@ -39,7 +43,7 @@ PLACE_INPUTS = flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.
 	flow/place_report.tcl
 CTS_INPUTS = flow/cts_post.tcl flow/clock_report.tcl flow/tie_padding.tcl flow/clock_trunk.tcl
 GRT_INPUTS = flow/global_route.tcl flow/tie_padding.tcl
-ROUTE_INPUTS = flow/tie_padding.tcl flow/post_route.tcl
+ROUTE_INPUTS = flow/tie_padding.tcl flow/post_route.tcl $(LTEM_ECO_TCL)
 FINAL_INPUTS = flow/unique_names.tcl
 
 # Lines of flow/config.mk under one stage heading; the lines above the first heading
@@ -133,6 +137,56 @@ eco-trial: $(FLOW_RESULTS)/5_route.odb
 		REPORTS_DIR=$(abspath $(ECO_OUT))/reports OBJECTS_DIR=$(abspath $(ECO_OUT))/objects \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
+# ECO: stream handshake and coefficient read word
+# The frozen RTL and flow stay as they are. make handshake runs the same flow in $(HANDSHAKE)/flow with
+# eco/handshake.tcl applied at the start of the repair after routing, inside the router's session, since a routed
+# database read into a new session has not routed again here (runs/eco_trials.rst). eco/handshake.patch makes the
+# same change to a copy of the RTL and bench in $(HANDSHAKE)/src, whose synthesis is the netlist that the
+# equivalence check of signoff/ltem_handshake.toml compares with the layout.
+HANDSHAKE = build/handshake
+HANDSHAKE_SRC = $(HANDSHAKE)/src
+HANDSHAKE_SYNTH = $(HANDSHAKE)/synth
+HANDSHAKE_CONFIG = signoff/ltem_handshake.toml
+
+$(HANDSHAKE)/stamps/src.sha: FORCE
+	$(call update_stamp,sha256sum eco/handshake.patch design.json $(RTL_FILES) $(sort $(wildcard tb/*)))
+
+$(HANDSHAKE_SRC)/design.json: $(HANDSHAKE)/stamps/src.sha
+	rm -rf $(HANDSHAKE_SRC)
+	mkdir -p $(HANDSHAKE_SRC)
+	cp -r rtl tb design.json $(HANDSHAKE_SRC)/
+	patch -s -p1 -d $(HANDSHAKE_SRC) < eco/handshake.patch
+	$(PYTHON) -c 'import json, sys; path = sys.argv[1] + "/design.json"; design = json.load(open(path)); \
+		moved = lambda files: [sys.argv[1] + "/" + name for name in files]; \
+		design["files"] = moved(design["files"]); design["bench"]["files"] = moved(design["bench"]["files"]); \
+		json.dump(design, open(path, "w"), indent=2)' $(HANDSHAKE_SRC)
+
+$(HANDSHAKE_SYNTH)/results/1_synth.v: $(HANDSHAKE_SRC)/design.json $(FLOW_STAMPS)/synth.sha
+	$(PYTHON) flow/macro_views.py $(PDK_ROOT) $(HANDSHAKE_SYNTH)/views
+	$(MAKE) --no-print-directory FLOW_OUT=$(HANDSHAKE_SYNTH) \
+		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" \
+		handshake-yosys
+
+.PHONY: handshake-yosys
+handshake-yosys:
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+
+.PHONY: handshake handshake-src handshake-function
+handshake-src: $(HANDSHAKE_SRC)/design.json
+
+# Every make of the ECO's flow folder names the ECO, or its route stamp would change and the route run again
+HANDSHAKE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(HANDSHAKE)/flow LTEM_ECO_TCL=eco/handshake.tcl \
+	HANDOFF=$(HANDSHAKE)/handoff
+
+handshake: $(HANDSHAKE_SYNTH)/results/1_synth.v
+	$(HANDSHAKE_MAKE) gds
+
+# Lock, design and bench of the ECO's RTL and bench copy
+handshake-function: $(HANDSHAKE_SRC)/design.json signoff-views
+	signoff run $(HANDSHAKE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/handshake_function
+
 # Hand-off views: GDS, abstract LEF, Liberty of each mode and corner (with its hold library), netlist, SPEF and the
 # three-mode constraints.
 # The small text views are also copied to handoff/, where they are committed.
@@ -199,12 +253,19 @@ include model/model.mk
 
 .PHONY: function early check-floorplan placed-timing latency clock-insertion gray-spread scan-shift trigger four-state ci
 
+# SRAM Liberty for sign-off, with the address and mask pins held to 0.5 ns
+SIGNOFF_VIEWS = build/signoff_views
+
+.PHONY: signoff-views
+signoff-views:
+	$(PYTHON) scripts/signoff_views.py $(PDK_ROOT) $(SIGNOFF_VIEWS)
+
 # Lock, design, bench and mutants in one run
-function:
+function: signoff-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps in every mode and corner, on the placed database
-early: $(FLOW_RESULTS)/3_place.odb
+early: $(FLOW_RESULTS)/3_place.odb signoff-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -220,7 +281,7 @@ latency:
 
 # Insertion and skew of every tree in every mode, and the Gray pointer spread, on the routed block
 clock-insertion: $(FLOW_RESULTS)/6_final.gds
-	scripts/clock_insertion.sh
+	scripts/clock_insertion.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 # Insertion by clock, mode and corner for the neighbors, written to handoff/ltem_insertion.rst. INSERTION_RUN
 # names the run in its header, for example INSERTION_RUN="run 14".
@@ -231,23 +292,18 @@ insertion-report: $(FLOW_RESULTS)/6_final.gds
 		--run "$(INSERTION_RUN)"
 
 gray-spread: $(FLOW_RESULTS)/6_final.gds
-	scripts/gray_spread.sh
+	scripts/gray_spread.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 # Netlist simulations of the final netlist: every scan chain shifted, and 200 triggers through each clock controller
 scan-shift: $(FLOW_RESULTS)/6_final.gds
-	scripts/scan_shift_sim.sh
+	scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.v
 
 trigger: $(FLOW_RESULTS)/6_final.gds
-	scripts/trigger_sim.sh
+	scripts/trigger_sim.sh $(FLOW_RESULTS)/6_final.v
 
 # No control output unknown after reset, RTL in Icarus
 four-state:
 	scripts/four_state.sh
-
-# Bench runs that fail on the frozen RTL, listed as misses and kept out of sign-off
-.PHONY: bench-misses
-bench-misses:
-	scripts/bench_misses.sh
 
 # Register map: its document, the hand-off copies and the bench table, all written from doc/registers.yaml
 .PHONY: register-map check-register-map
@@ -257,21 +313,33 @@ register-map:
 check-register-map:
 	$(PYTHON) scripts/register_map.py --check
 
-ci: function place early check-floorplan four-state
+ci: function handshake-function place early check-floorplan four-state
 
-# Full sign-off from a clean checkout: the flow to GDS, the hand-off views, the sign-off command and
-# every script of the project's own. Each part runs even when an earlier one fails, and the target
-# fails if any of them did.
-OWN_CHECKS = check-floorplan latency clock-insertion gray-spread scan-shift trigger four-state insertion-report \
-	check-views check-lef check-register-map bench-misses
+# The project's own checks on the ECO's layout, and on its RTL copy
+HANDSHAKE_RTL = $(addprefix $(HANDSHAKE_SRC)/,$(RTL_FILES))
+HANDSHAKE_CHECKS = clock-insertion gray-spread scan-shift trigger insertion-report check-views check-lef
 
-.PHONY: signoff
-signoff: gds handoff
+.PHONY: handshake-checks
+handshake-checks: handshake handshake-src
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(HANDSHAKE_CHECKS); do \
+		$(HANDSHAKE_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	FOUR_STATE_OUT=$(HANDSHAKE)/four_state scripts/four_state.sh $(HANDSHAKE_RTL) || failed="$$failed four-state"; \
+	LATENCY_OUT=$(HANDSHAKE)/latency scripts/latency.sh $(HANDSHAKE_RTL) || failed="$$failed latency"; \
+	if [ -n "$$failed" ]; then echo "make handshake-checks: failed:$$failed"; exit 1; fi; \
+	echo "make handshake-checks: every check passed"
+
+# Full sign-off from a clean checkout: the ECO's flow to GDS, its hand-off views, the sign-off command and every
+# script of the project's own. Each part runs even when an earlier one fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff: handshake signoff-views
+	@failed=""; \
+	$(HANDSHAKE_MAKE) handoff || failed="$$failed handoff"; \
+	signoff run $(HANDSHAKE_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory handshake-checks || failed="$$failed handshake-checks"; \
+	for check in check-floorplan check-register-map; do \
+		$(HANDSHAKE_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
-

@@ -6,8 +6,8 @@ set_load 0.015 [all_outputs]
 
 # Slew limit
 # Every net is held to 1.0 ns, below the 1.5 ns range of the cell tables at the slow corner. The SRAM macros'
-# address and mask pins carry a 0.04 ns limit that no cell can meet, so sign-off holds them to this one, and the
-# flow repairs them to the 0.5 ns default of the macros' own Liberty.
+# address and mask pins get 0.5 ns from the sign-off copy of their Liberty (scripts/signoff_views.py), because
+# set_max_transition takes no pins and the kit's own 0.04 ns is beyond any cell.
 set_max_transition 1.0 [current_design]
 
 # On-chip variation

@@ -12,7 +12,8 @@ set_load 0.015 [all_outputs]
 
 # Slew limit
 # Every net is held to 1.0 ns, as in sign-off. The run-time copy of the SRAM Liberty drops the 0.04 ns limit of the
-# address and mask pins, so the flow repairs them to the macros' 0.5 ns library default.
+# address and mask pins, and the library default applies to outputs only, so repair holds those pins to 1.0 ns too.
+# The repair after routing buffers the ones over sign-off's 0.5 ns (flow/post_route.tcl).
 set_max_transition 1.0 [current_design]
 
 # On-chip variation

@@ -21,10 +21,10 @@ if {$::clock_tree_built} {
 }
 
 # Test controls
-# Shift holds scan_mode and scan_en high, so test_clk passes the controllers' test gates and the hclk mux into all
-# three trees, and every scan flop takes its scan input.
+# Shift holds scan_mode high, so test_clk passes the hclk mux into the hclk tree. scan_en stays free and is timed
+# on test_clk with the other test inputs, to the scan select of every scan flop, the test enable of every clock
+# gate and the controllers' test gates, which pass test_clk into the clk_dsp and clk_mem trees while it is high.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester keeps scan_trigger low during shift, so the pulse window stays shut and the fast gates pass no edge.
 # The timer can't follow that through the pulse counter, so the fast clocks are stopped at the gate outputs.
@@ -34,7 +34,7 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_mem] [get_pins u
 source /opt/signoff/sdc.tcl
 
 # Ports on test_clk
-set test_inputs [get_ports {cnv_up_in_* cnv_dn_in_* m_axi_* s_ahb_* hresetn scan_in*} -filter "direction == input"]
+set test_inputs [get_ports {cnv_up_in_* cnv_dn_in_* m_axi_* s_ahb_* hresetn scan_in* scan_en} -filter "direction == input"]
 set test_outputs [all_outputs]
 set outside [at_mean_arrival test_clk]
 set_input_delay {*}$outside -max 20.0 $test_inputs

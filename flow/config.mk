@@ -122,6 +122,7 @@ export LTEM_PADS_HCLK = 3
 # took run 26's route from 67 to 61 antenna nets, and its route ended clean (run 28, runs/route_run28.rst).
 export PRE_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/tie_padding.tcl
 export POST_DETAIL_ROUTE_TCL = $(LTEM_FLOW)/post_route.tcl
+export LTEM_ECO_TCL ?=
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export LTEM_RCX_RULES = $(RCX_RULES)

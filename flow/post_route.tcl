@@ -309,6 +309,7 @@ proc ::ltem_pr_split_gates {limit} {
 # that neither buffer drives more than about half of such a route. Reset nets, clock nets and port-driven nets are
 # left out. The buffers are legalized and their nets routed with the other changes.
 set ::ltem_pr_drive_cell sky130_fd_sc_hd__buf_16
+set ::ltem_pr_macro_drive_cell sky130_fd_sc_hd__buf_4
 set ::ltem_pr_far_cell sky130_fd_sc_hd__buf_8
 set ::ltem_pr_far_um 200
 proc ::ltem_pr_drive_long_nets {} {
@@ -361,7 +362,12 @@ proc ::ltem_pr_drive_long_nets {} {
         }
         set name [$dbnet getName]
         set um [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $::ltem_pr_drive_cell -net [get_nets $name] \
+        # An SRAM output drives little, and a buf_16's 13 fF input at its pin kept it over the macro's 27.6 fF
+        set drive_cell $::ltem_pr_drive_cell
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            set drive_cell $::ltem_pr_macro_drive_cell
+        }
+        insert_buffer -buffer_cell $drive_cell -net [get_nets $name] \
             -location [list [expr {double($dx) / $um}] [expr {double($dy) / $um}]] -buffer_name ltem_pr_drive
         incr buffered
         # The loads far from the driver, now on the strong buffer's output net
@@ -382,7 +388,7 @@ proc ::ltem_pr_drive_long_nets {} {
                 incr cy $y
             }
         }
-        set line "long net $name: $::ltem_pr_drive_cell at its driver [[$driver getInst] getName]"
+        set line "long net $name: $drive_cell at its driver [[$driver getInst] getName]"
         if {[llength $far_pins]} {
             set mx [expr {($dx + $cx / [llength $far_pins]) / 2.0 / $um}]
             set my [expr {($dy + $cy / [llength $far_pins]) / 2.0 / $um}]
@@ -395,6 +401,102 @@ proc ::ltem_pr_drive_long_nets {} {
         ::ltem_pr_log $line
     }
     ::ltem_pr_log "long nets: [dict size $nets] nets from $pins violating pins, $buffered buffers"
+}
+
+# SRAM address and mask pins over the sign-off limit
+# Sign-off holds these pins to 0.5 ns through its own copy of the macro views, while the flow's copy has no limit on
+# them, so repair leaves them at the design's 1.0 ns. The macro rows' gaps have no placement rows, so a buffer can't
+# stand by such a pin (a trial legalized them 180 to 240 um away). Each net with a pin over ::ltem_pr_sram_slew at the
+# slow corner gets a strong buffer at its driver instead, and a second one halfway to the macro.
+set ::ltem_pr_sram_slew 0.45
+set ::ltem_pr_sram_cell sky130_fd_sc_hd__buf_16
+set ::ltem_pr_sram_half_cell sky130_fd_sc_hd__buf_8
+proc ::ltem_pr_sram_pins {} {
+    set um [[ord::get_db_block] getDbUnitsPerMicron]
+    set macros [get_cells -filter "ref_name =~ sky130_sram_*"]
+    set pins [get_pins -of_objects $macros -filter "direction == input && (name =~ addr* || name =~ wmask*)"]
+    if {![llength $pins]} {
+        error "post-route repair: no SRAM address or mask pin found"
+    }
+    set nets [dict create]
+    set over 0
+    set left 0
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $::ltem_pr_sram_slew} {
+            continue
+        }
+        incr over
+        # Nets routed through the dense spot stay as they are
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+            incr left
+            continue
+        }
+        dict set nets [$net getName] $net
+    }
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set halves 0
+    foreach net [dict values $nets] {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            lassign [[$driver getInst] getLocation] x y
+        }
+        set name [$net getName]
+        insert_buffer -net [get_nets $name] -buffer_cell $::ltem_pr_sram_cell \
+            -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] -buffer_name ltem_pr_sram_drive
+
+        # A second buffer halfway to the macro pins, since these nets run 600 to 850 um
+        set far_pins {}
+        set cx 0
+        set cy 0
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found px py
+            lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            incr cx $px
+            incr cy $py
+        }
+        if {![llength $far_pins]} {
+            continue
+        }
+        set hx [expr {($x + $cx / [llength $far_pins]) / 2}]
+        set hy [expr {($y + $cy / [llength $far_pins]) / 2}]
+        # A point over a macro can't be legalized (DPL-0036)
+        set on_macro 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$hx >= $x0 && $hx <= $x1 && $hy >= $y0 && $hy <= $y1} {
+                set on_macro 1
+            }
+        }
+        if {!$on_macro} {
+            set mx [expr {double($hx) / $um}]
+            set my [expr {double($hy) / $um}]
+            insert_buffer -buffer_cell $::ltem_pr_sram_half_cell -load_pins $far_pins -location [list $mx $my] \
+                -buffer_name ltem_pr_sram_half
+            incr halves
+        }
+    }
+    ::ltem_pr_log [format "SRAM address and mask pins over %.2f ns at ss: %d (worst %.3f ns); %d nets with a %s at\
+        the driver, %d of them with a %s halfway; %d pins left on nets not to be touched" $::ltem_pr_sram_slew $over \
+        $worst [dict size $nets] $::ltem_pr_sram_cell $halves $::ltem_pr_sram_half_cell $left]
 }
 
 # Signal nets whose routed wire enters a box (x0 y0 x1 y1 in um), read segment by segment from the routed database
@@ -813,6 +915,28 @@ proc ::ltem_post_route_repair {} {
     set_global_routing_layer_adjustment met3 0.1
     set_global_routing_layer_adjustment met4 0.05
     global_route -start_incremental
+
+    # Functional ECO on the frozen netlist, when the variant names one
+    set eco_insts {}
+    set eco_nets {}
+    set eco_script ""
+    if {[info exists ::env(LTEM_ECO_TCL)]} {
+        set eco_script $::env(LTEM_ECO_TCL)
+    }
+    if {$eco_script ne ""} {
+        uplevel #0 [list source $eco_script]
+        set eco [::ltem_eco_handshake]
+        set eco_insts [lmap inst [dict get $eco insts] {$inst getName}]
+        set eco_nets [lmap net [dict get $eco nets] {$net getName}]
+        ::ltem_pr_log "ECO [file tail $eco_script]: [llength $eco_insts] cells new or remastered, [llength $eco_nets] nets"
+
+        # As after the gate split below: a fresh estimate with the extracted parasitics over it (EST-0104)
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_repair.spef
+        }
+        ::ltem_pr_figures "after the ECO"
+    }
     set before [::ltem_pr_snapshot]
 
     # The gate split, where LTEM_PR_GATE_SPLIT is 1
@@ -884,6 +1008,7 @@ proc ::ltem_post_route_repair {} {
 
     # Slew and capacitance on the extracted parasitics, with the margins of the last repair at global route.
     # New nets get the resizer's own estimate until the next extraction.
+    ::ltem_pr_sram_pins
     repair_design -slew_margin $::env(LTEM_PR_SLEW_MARGIN) -cap_margin $::env(LTEM_PR_CAP_MARGIN) -verbose
     ::ltem_pr_figures "after repair_design"
     ::ltem_pr_drive_long_nets
@@ -939,6 +1064,9 @@ proc ::ltem_post_route_repair {} {
     foreach inst $changed {
         dict set names [$inst getName] 1
     }
+    foreach name $eco_insts {
+        dict set names $name 1
+    }
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
             $inst setPlacementStatus LOCKED
@@ -953,6 +1081,20 @@ proc ::ltem_post_route_repair {} {
     set changed [::ltem_pr_changed $before]
 
     set nets [::ltem_pr_unroute [concat $changed $split_gates]]
+    set eco_unrouted 0
+    foreach name $eco_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr eco_unrouted
+        }
+    }
+    foreach name $eco_insts {
+        set nets [expr {$nets + [::ltem_pr_unroute [list [$block findInst $name]]]}]
+    }
+    if {$eco_script ne ""} {
+        ::ltem_pr_log "ECO nets unrouted, clock nets among them: $eco_unrouted"
+    }
     ::ltem_pr_log "changed cells: [llength $changed]; nets unrouted: $nets"
     if {[dict size $box_nets]} {
         set lost {}

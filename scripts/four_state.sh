@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 rm -rf "$out"
 mkdir -p "$out/models"
 

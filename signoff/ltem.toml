@@ -12,11 +12,17 @@ gds = "build/flow/results/6_final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # Run-time copy from flow/macro_views.py: the kit LEF with gate antenna area on the inputs
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+# Copy from scripts/signoff_views.py: the kit Liberty with addr0, addr1 and wmask0 held to 0.5 ns in place of the
+# 0.04 ns that no cell can drive
+lib = "build/signoff_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Run-time copy from flow/macro_views.py: the kit LEF with gate antenna area on the inputs
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# Copy from scripts/signoff_views.py: the kit Liberty with addr0, addr1 and wmask0 held to 0.5 ns in place of the
+# 0.04 ns that no cell can drive
+lib = "build/signoff_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[mode]]
 name = "func"
@@ -35,10 +41,6 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains and the clock gates' test enables are connected in the flow after synthesis"
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
-reason = "the SRAM views limit these pins to a 0.04 ns slew that no cell can drive, so they are held to the SDC's 0.5 ns"
 
 # Netlist structure
 [[allow]]
