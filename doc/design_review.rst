@@ -226,27 +226,22 @@ at 8 taps, and planned means that the run is not yet made.
    * - L3
      - high
      - clk_dsp stops mid-stream and rst_mem_n is pulsed for 50 ns. The
-       clk_mem side leaves its wait for the clk_dsp side one cycle after
-       the reset, since the synchronized level resets low, and after the
-       16-cycle idle wait it reads the stale high dsp_up as a start. Write
-       bursts go out 555 ns after the reset with clk_dsp still stopped.
-     - None landed. A first change on the clk_mem side alone (leave the
-       wait only once the synchronized level has been seen low) passed this
-       run but broke ``reset_short``: a rst_mem_n that ends while a freshly
-       reset clk_dsp side already holds dsp_up high restarted only after that
-       side's 127-cycle retry, 149 and 155 clk_dsp cycles against 50 to 52.
-       The clk_mem side cannot tell that request from the stale level of a
-       stopped clk_dsp. A second change works on both sides: the clk_mem
-       synchronizer of dsp_up resets to 1, and from its reset until it has
-       seen dsp_up low the clk_mem side holds a new level, mem_waiting, which
-       makes clk_dsp drop a held dsp_up at once. On RTL it passes this run,
-       the bench, coverage, mutants and ``reset_short`` with seeds 1 to 80,
-       with the restart after rst_mem_n one clk_mem cycle shorter (49 to 51
-       clk_dsp cycles). It needs the block rebuilt from synthesis, and that
-       rebuild (run 29) did not converge in detailed routing, so the RTL
-       stays as frozen (``runs/route_run29.rst``).
-     - bench ``mem_reset_dsp_stopped`` by ``make bench-misses``
-     - fails
+       clk_mem side takes the stale high dsp_up of the stopped clk_dsp as a
+       start, and write bursts go out 555 ns after the reset. A write of
+       CONTROL.run 0 and then 1, or hresetn and then a write of 1, does the
+       same, because only the clk_mem side sees the stop. A coefficient read
+       cut by rst_dsp_n late in its wait ends OKAY with a zero word.
+     - The handshake ECO (``eco/handshake.patch`` on the frozen RTL,
+       ``eco/handshake.tcl`` on the layout, run 30). The clk_mem side raises
+       mem_ready only on a dsp_up that it has seen
+       low since its own reset or its last stop on run (mem_waiting), and
+       clk_dsp, while it sees mem_waiting and is not running, drops dsp_up
+       at once. The restart latencies stay within the specification's.
+       coef_rdata keeps its word through rst_dsp_n.
+     - bench ``mem_reset_dsp_stopped``, ``dsp_stopped_soft_stop``,
+       ``dsp_stopped_ahb_reset`` and ``reset_short``; ``coef_read_dsp_reset``
+       for the read
+     - repaired in run 30; the frozen RTL in ``rtl/`` keeps the fault
    * - L4
      - medium
      - Run 19's trigger simulation with SDF at ss lost a clk_dsp test pulse

@@ -135,11 +135,13 @@ In shift and capture the domain reset synchronizers pass their pins straight to
 the registers, so the tester changes rst_dsp_n and rst_mem_n only while the
 clocks are stopped.
 
-The frozen RTL breaks one rule of the specification (section Stream start and
-stop). When rst_mem_n is pulsed alone while clk_dsp is stopped, the clk_mem
-side starts a stream on its own, and the bench run ``mem_reset_dsp_stopped``
-sees AWVALID rise 555 ns after the reset ends. It is listed as a miss
-(``make bench-misses``).
+The netlist of run 15 breaks one rule of the specification (section Stream
+start and stop). When rst_mem_n is pulsed alone while clk_dsp is stopped, the
+clk_mem side starts a stream on its own, and AWVALID rises 555 ns after the
+reset ends. A write of CONTROL.run 0 and then 1, or hresetn, while clk_dsp is
+stopped does the same, and a coefficient read cut late by rst_dsp_n ends OKAY
+with a zero word. The handshake ECO of run 30 holds the rule and keeps the read
+word (review finding L3), and the views in ``handoff/`` are run 30's.
 
 Modes
 =====
@@ -155,9 +157,15 @@ Modes
                                  launch and capture   per trigger, test_clk on the hclk tree
    ========  =========  =======  ===================  ======================================================
 
-``scan_mode`` is static in each mode. ``scan_en`` is timed on test_clk, and
-the integrated clock gates of the controllers latch it while their clock is
-low, so a change of ``scan_en`` never cuts a pulse short. The eight chains run
+``scan_mode`` is static in each mode. ``scan_en`` is timed in shift only,
+against test_clk with the 20 ns scan budget, to the scan select of every scan
+flop, the test enable of every clock gate and the test gates of both
+controllers, whose clock-gating checks are reported beside those of the fast
+gates. The functional and capture constraints hold it at 0. A change of
+``scan_en`` within 20 ns of a rising test_clk edge has therefore reached every
+one of these pins by the next rising edge. The integrated clock gates of the
+controllers latch it while their clock is low, so a change of ``scan_en``
+never cuts a pulse short. The eight chains run
 from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,024 or 1,025 registers each,
 with two lockup latches where a chain changes tree (run 15). In shift every
 port is timed against test_clk with 20 ns each way.
@@ -178,7 +186,15 @@ A capture takes these steps, with ``scan_mode`` high throughout:
    ``scan_trigger`` low.
 #. Lower ``scan_en``. The controllers close their test clock gates, and the
    hclk tree stays on test_clk.
-#. Raise ``scan_trigger``. In each fast domain the gate passes exactly two
+#. Raise ``scan_trigger`` at least 13 ns after ``scan_en`` falls. Each
+   controller passes the trigger through its two-flop synchronizer and pulse
+   window register on the pin clock, so its launch pulse comes at least three
+   pin-clock periods after the trigger (37.5 ns on clk_dsp), and the 13 ns
+   cover the rest of the 50 ns in which ``scan_en`` settles, with the
+   difference between the test_clk and fast-clock insertions and the clock
+   uncertainty (12.86 ns on clk_dsp and 10.65 ns on clk_mem at ff, run 30's
+   placement and tree with global-route parasitics).
+   In each fast domain the gate passes exactly two
    rising edges of the pin clock, the third and fourth after the edge at which
    the synchronizer first samples the trigger high. The first is the launch and
    the second the capture, one functional period apart. The two domains pulse
@@ -266,7 +282,7 @@ figure.
    Skew                                clk_dsp 0.770, clk_mem 0.919, hclk 0.724 ns at ss,     0.6 ns
                                        test_clk across the three trees 0.919 ns at ss
                                        (0.382 ns at ff)
-   Bench run mem_reset_dsp_stopped     fails on the frozen RTL (see `Resets`_)                passes
+   Bench run mem_reset_dsp_stopped     fails on the RTL of run 15 (see `Resets`_)             passes
    Hand-off views against flat timing  see ``handoff/README.rst``                             50 ps or a
                                                                                               stated cause
    ==================================  =====================================================  ===============

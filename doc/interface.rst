@@ -103,9 +103,10 @@ returned. The master starts a write burst only when all 16 positions are in
 its own buffer, so AW and the eight W beats go out without a gap, and WVALID
 never drops within a burst except while it waits for WREADY. Each leg has at
 most four bursts outstanding in each direction. BREADY is high whenever clk_mem
-is out of reset. RREADY falls for one cycle after every beat it takes, so the
-master takes at most one R beat every two cycles (300 MB/s). R beats of the
-two IDs may interleave, as AXI4 permits.
+is out of reset. RREADY falls for one cycle after every beat it takes, and is
+high in every other cycle while clk_mem is out of reset, so the master takes at
+most one R beat every two cycles (300 MB/s). R beats of the two IDs may
+interleave, as AXI4 permits.
 
 The legs take turns on each channel. The order between the two legs' bursts is
 free, and the outputs do not depend on it.
@@ -128,7 +129,15 @@ Responses and back-pressure
    AWREADY or WREADY held low                The write staging buffer absorbs the stall up
                                              to its depth (specification, section Throughput
                                              and buffer margins). Beyond that each input is
-                                             counted but lost (overflow).
+                                             counted but lost (overflow). After the stall,
+                                             inputs are still lost while 256 staged
+                                             positions wait to be written, until the master
+                                             has written the stale words of the lost
+                                             positions at about one burst per leg every 64
+                                             clk_mem cycles. A 250 us stall loses about
+                                             4,640 samples of a leg, whose outputs are exact
+                                             again 337 us after it ends. A 700 us stall
+                                             loses about 13,950 and recovers after 818 us.
    ARREADY low or R data late                The read staging buffer covers its lead. Beyond
                                              that outputs are zero (underrun) until the data
                                              arrives.
@@ -209,15 +218,14 @@ STATUS records every reset of those domains. ``hresetn`` is taken directly by
 the AHB logic and timed as an input with the AHB budget.
 
 After ``rst_dsp_n`` or ``rst_mem_n`` the stream restarts by itself while
-``CONTROL.run`` is 1. The restart latency is 50 to 52 clk_dsp cycles from the
-end of ``rst_mem_n``, alone or ending after ``rst_dsp_n``, to the first
-``cnv_up_out_valid`` pulse, and 43 to 47 from the end of ``rst_dsp_n`` when the
-clk_mem side has nothing to drain. A ``rst_dsp_n`` that finds AXI4 transactions
-outstanding adds the time that the memory takes to answer them. The first
-AWVALID follows the first output pulse by the 16 samples of the first burst,
-151 or 152 clk_dsp cycles at one sample in eight cycles. These figures come
-from the bench run ``test=reset_short`` with 50 ns pulses (specification,
-section Restart latency).
+``CONTROL.run`` is 1. From the end of the last reset to the first
+``cnv_up_out_valid`` pulse it takes 50 to 52 clk_dsp cycles after a lone
+``rst_mem_n`` and 47 to 49 after a lone ``rst_dsp_n`` with AXI4 idle. A
+``rst_dsp_n`` that finds AXI4 transactions outstanding adds the time that the
+memory takes to answer them. The first AWVALID follows the first output pulse
+by the 16 samples of the first burst, 151 or 152 clk_dsp cycles at one sample
+in eight cycles. The specification's section Restart latency gives the
+latency for each order of the two resets, with 50 ns pulses.
 
 Register map
 ============
@@ -251,8 +259,9 @@ and ignore writes.
    0x060            DN_NOISE_SEED       RW      0           [31:0] seed, 0 acts as 1
    0x080 to 0x0A8   uplink segment      RW      0           shadow set, below
    0x0C0 to 0x0E8   downlink segment    RW      0           shadow set, below
-   0x4000 to        COEF                RW      unknown     coefficient words, below
-   0x4FFC
+   0x4000 and up    COEF                RW      unknown     coefficient words below
+                                                                ``0x4000 + 0x800 * TAPS/4`` (0x5000 at
+                                                                8 taps), below
    ===============  ==================  ======  ==========  ==============================================
 
 .. table:: Segment shadow registers, offsets from 0x080 (uplink) and 0x0C0 (downlink)
@@ -291,8 +300,8 @@ and ignore writes.
 The coefficient word of macro ``m`` and word address ``a`` (``m < TAPS/4``,
 so ``m < 2`` at 8 taps, and ``a < 512``) is at ``0x4000 + 0x800 * m + 4 * a``,
 in the layout of the specification's section Coefficient memory. Addresses
-from 0x5000 to 0x7FFC are unmapped. The SRAM contents are unknown after
-power-up and are kept through every reset.
+from ``0x4000 + 0x800 * TAPS/4`` (0x5000 at 8 taps) to 0x7FFC are unmapped.
+The SRAM contents are unknown after power-up and are kept through every reset.
 
 STATUS.running is the synchronized ``running`` of clk_dsp. STATUS[2] and
 STATUS[3] are the synchronized reset states of clk_dsp and clk_mem. An event
@@ -366,7 +375,12 @@ Segment sets
    SEG_COMMIT while the stream is not running        Pending until the stream runs, then evaluated
                                                      in one of its first three periods.
    Stream stops while a set is pending               The set stays pending and loads after the next
-                                                     start as above.
+                                                     start as above, unless the stream still runs in
+                                                     the cycle after the downlink's period ``N_load``
+                                                     begins. The set has then loaded (segment loaded
+                                                     set, pending clear). A stop between the two
+                                                     legs' loads therefore leaves it pending. Which of
+                                                     the two follows a stop near that cycle is free.
    ================================================  ================================================
 
 Resets and the AHB
@@ -384,16 +398,27 @@ Resets and the AHB
    Register access during rst_dsp_n or rst_mem_n     Served as usual.
    Coefficient access or SEG_COMMIT while            ERROR.
    STATUS[2] is 1
-   rst_dsp_n asserts while a coefficient access is   ERROR. The word is either written with the
-   waiting                                           transfer's data or left unchanged.
+   rst_dsp_n asserts while a coefficient access is   ERROR, or OKAY when clk_dsp had already
+   waiting                                           completed the access. The write then took
+                                                     effect, and a read returns the stored word.
+                                                     After ERROR the word is either written with the
+                                                     transfer's data or left unchanged.
    hresetn asserts while a coefficient access is     The transfer is abandoned. The word is either
    waiting                                           written with the transfer's data or left
                                                      unchanged.
-   clk_dsp stopped without reset                     Coefficient accesses time out with ERROR, and
-                                                     the word is either written or unchanged. A
-                                                     SEG_COMMIT stays pending.
+   clk_dsp stopped without reset                     The stream pauses and goes on exactly when the
+                                                     clock returns, since positions and periods
+                                                     count clk_dsp cycles. Coefficient accesses time
+                                                     out with ERROR, and the word is either written
+                                                     or unchanged. A SEG_COMMIT stays pending.
+   CONTROL.run written 0, rst_mem_n or hresetn       No new AXI4 request (AW or AR) while clk_dsp is
+   while clk_dsp is stopped                          stopped. When the clock returns with
+                                                     CONTROL.run at 1, the stream restarts from
+                                                     position 0.
    rst_dsp_n asserts while a commit is pending       The commit is cancelled. Pending clears, and
                                                      neither segment loaded nor segment late is set.
+   hresetn asserts while a commit is pending         The commit is cancelled and the set is not
+                                                     loaded.
    Access in the first cycle after rst_dsp_n ends    Register accesses as usual. Coefficient
                                                      accesses and SEG_COMMIT get ERROR until STATUS[2]
                                                      reads 0, about three hclk cycles after the
@@ -410,25 +435,30 @@ address or other data.
 Each domain's reset alone
 -------------------------
 
-.. table:: A reset of one domain alone, in mid-traffic
+.. table:: A reset of one domain alone, or a software stop, in mid-traffic
 
-   ==========  =============================  ===========================  ===============================
-   Reset       Converter ports                AXI4                         Afterwards
-   ==========  =============================  ===========================  ===============================
-   rst_dsp_n   Valids and outputs go to zero  The master drains, issues    The stream restarts once
-               at once, inputs are ignored.   no new AW or AR, completes   clk_dsp is out of reset and
-                                              every presented write burst  CONTROL.run is 1. Positions
-                                              with WSTRB 0x00, and takes   and periods restart at 0, and
-                                              every outstanding B and R,   the legs have no segment. The
-                                              discarding the R data.       coefficient table is kept.
-   rst_mem_n   Valids stop within eight       All valid outputs go low at  As for rst_dsp_n, once
-               cycles of the reset. Words     once. Transactions in        clk_mem is out of reset.
-               given before the stop are      flight are void on both
-               normal.                        sides.
-   hresetn     As for rst_mem_n. The data of  The master drains as for     Registers hold their reset
-               the last output before the     rst_dsp_n.                   values, so CONTROL.run is 0 and
-               stop is unspecified.                                        the stream stays stopped.
-   ==========  =============================  ===========================  ===============================
+   ===========  =============================  ===========================  ===============================
+   Cause        Converter ports                AXI4                         Afterwards
+   ===========  =============================  ===========================  ===============================
+   rst_dsp_n    Valids and outputs go to zero  The master drains, issues    The stream restarts once
+                at once, inputs are ignored.   no new AW or AR, completes   clk_dsp is out of reset and
+                                               every presented write burst  CONTROL.run is 1. Positions
+                                               with WSTRB 0x00, and takes   and periods restart at 0, and
+                                               every outstanding B and R,   the legs have no segment. The
+                                               discarding the R data.       coefficient table is kept.
+   rst_mem_n    Valids stop within eight       All valid outputs go low at  As for rst_dsp_n, once
+                cycles of the reset. Words     once. Transactions in        clk_mem is out of reset.
+                given before the stop are      flight are void on both
+                normal.                        sides.
+   hresetn      As for rst_mem_n. The data of  The master drains as for     Registers hold their reset
+                the last output before the     rst_dsp_n.                   values, so CONTROL.run is 0 and
+                stop is unspecified.                                        the stream stays stopped.
+   CONTROL.run  Valids stop within eight       The master drains as for     The stream stays stopped until
+   written 0    clk_dsp cycles of the end of   rst_dsp_n.                   CONTROL.run is written 1, and
+                the write's data phase. Words                               then starts from position 0.
+                given before the stop are
+                normal.
+   ===========  =============================  ===========================  ===============================
 
 No port accepts a transfer while the logic behind it is in reset. The
 converter inputs are ignored while the stream is not running, the AXI4 valids
@@ -445,7 +475,10 @@ Stream handshake after a one-sided reset
 ----------------------------------------
 
 After a reset of clk_dsp or clk_mem alone, each side waits until it sees the
-other's handshake level at 0 before it raises its own. The clk_mem side raises
+other's handshake level at 0 before it raises its own. The clk_mem side takes
+``dsp_up`` as a request only once it has seen it low since its own reset or its
+last stop on CONTROL.run, so a stopped clk_dsp, which has seen neither, never
+gets a stream started on the clk_mem side alone. The clk_mem side raises
 ``mem_ready`` only after every AXI4 transaction of the old stream has finished
 and its pointers are cleared, so a restarted stream never sees a response of
 the old one. The clk_dsp side holds ``dsp_up`` low for a minimum time after

@@ -183,6 +183,9 @@ zero and not ok. A forward jump of ``J`` positions also takes ``U`` about
 periods plus the fetch latency and about ``TAPS`` periods of refill. After a
 backward move of ``J`` positions the positions below ``U`` are not ok, so the
 output is zero for about ``J`` periods until the window has passed them.
+``U`` stays at position 0 until the first set of a stream loads, so that load
+is a forward jump to ``C(N_load)``, and the output is zero for about a quarter
+of it in periods.
 
 The output is the interpolated and rotated value when all ``TAPS`` window
 samples are ok, and exactly zero otherwise. An output with a missing window
@@ -664,9 +667,10 @@ after it ends. A reset of one domain alone has these effects:
    ==========  ============================  ===============================================
    rst_dsp_n   legs, window, range, noise,   clk_mem sees ``dsp_up`` fall and drains (below).
                sequencer, coefficient        hclk sees STATUS[2], ends coefficient accesses
-               schedule, clk_dsp side of     with ERROR and cancels a pending commit. The
-               staging. Outputs go to zero   coefficient table in the macros is kept.
-               at once.
+               schedule, clk_dsp side of     with ERROR (a waiting one with OKAY when clk_dsp
+               staging. Outputs go to zero   had completed it) and cancels a pending commit.
+               at once.                      The coefficient table in the macros and the last
+                                             read word (``coef_rdata``) are kept.
    rst_mem_n   AXI4 master, clk_mem side of  clk_dsp sees ``mem_ready`` fall and clears its
                staging. The AXI4 outputs     stream state. hclk sees STATUS[3].
                go idle at once (this is the
@@ -692,11 +696,26 @@ clk_mem level, each seen by the other side through ``ltem_sync``.
 #. The clk_dsp side raises ``dsp_up`` when ``run`` is set. It keeps ``dsp_up``
    low for eight cycles after every fall, so the clk_mem side sees every stop.
 #. The clk_mem side raises ``mem_ready`` when it sees ``dsp_up`` at 1, is out
-   of reset, has finished every AXI4 transaction of the old stream and has
-   cleared its pointers.
+   of reset, has finished every AXI4 transaction of the old stream, has
+   cleared its pointers and has waited 16 idle cycles. It never raises
+   ``mem_ready`` on a ``dsp_up`` that it has not seen low since its own reset
+   or its last stop on ``run``.
 #. The stream runs (``running`` in clk_dsp) while ``dsp_up``, the synchronized
    ``mem_ready`` and ``run`` are all 1. Period 0 starts in the first cycle of
    ``running``.
+
+A ``dsp_up`` that has stayed high across a reset of clk_mem or a stop on
+``run`` may be an old one, because ``run`` reaches the two sides through
+separate synchronizers and clk_dsp may be stopped. The clk_mem side marks this
+with ``mem_waiting``, which ``rst_mem_n`` and a stop on ``run`` set and a
+``dsp_up`` sampled low clears, and its synchronizer of ``dsp_up`` resets to 1.
+``mem_waiting`` crosses to clk_dsp through a synchronizer that also resets to
+1. While clk_dsp sees it high and the stream is not running, it treats ``run``
+as low, so ``dsp_up`` falls at once and rises again only after clk_mem has seen
+it low. A ``rst_mem_n``, ``hresetn`` or write of ``CONTROL.run`` while clk_dsp
+is stopped therefore starts no AXI4 request. When the clock returns, clk_dsp
+sees ``mem_ready`` low and stops, both sides pass through the handshake, and
+the stream restarts from position 0.
 
 When ``run``, ``dsp_up`` or ``mem_ready`` falls, the stream stops, and every
 stream state in both domains clears: staging pointers, ring positions, window,
@@ -722,48 +741,64 @@ the new stream, which carries the output of period 0, and to the first
 which give the ranges. Every pulse in it lasts 50 ns, the shortest that the
 LTEM interface document allows (section Clocks, resets and test ports), and
 after each restart 700 periods of the workload case are compared with the
-reference model.
+reference model. A second pulse asserted N clk_mem cycles after an edge is
+asserted 0 to 12 ns after the N-th rising clk_mem edge that follows it.
 
 .. table:: Restart latency in clk_dsp cycles (clk_mem cycles), from the end of the last reset (run test=reset_short)
 
-   ===============================================  ===================  ===================  =======================
-   Last reset to end                                First output pulse,  First output pulse,  First AWVALID,
-                                                    seed 1               seeds 1 to 80        seeds 1 to 80
-   ===============================================  ===================  ===================  =======================
-   rst_mem_n, alone, together with rst_dsp_n, or    51 (47 to 48)        50 to 52 (47 to 48)  201 to 204 (189 to 190)
-   in the clk_mem idle wait after a rst_dsp_n
-   rst_dsp_n, 7 or 13 clk_mem cycles after the end  43 (40 to 41)        43 to 44 (39 to 42)  194 to 196 (181 to 184)
-   of a rst_mem_n
-   rst_dsp_n, 1 clk_mem cycle after the end of a    45 (43)              45 to 47 (42 to 44)  196 to 198 (184 to 186)
-   rst_mem_n
-   rst_dsp_n alone, with AXI4 transactions          63 (59)              48 to 78 (45 to 73)  199 to 229 (187 to 215)
-   outstanding
-   ===============================================  ===================  ===================  =======================
+   ====  ==============================================  ============  ============  ==============
+   Case  Resets, by their edges                          First output  First output  First AWVALID,
+                                                         pulse,        pulse, seeds  seeds 1 to 80
+                                                         seed 1        1 to 80
+   ====  ==============================================  ============  ============  ==============
+   1     rst_mem_n alone, AXI4 busy                      51 (47)       50 to 52      201 to 204
+                                                                       (47 to 48)    (189 to 190)
+   2     rst_mem_n and rst_dsp_n asserted and released   51 (48)       50 to 52      201 to 203
+         together                                                      (47 to 48)    (189 to 190)
+   3     rst_dsp_n alone, then rst_mem_n asserted 0 or   51 (48)       50 to 52      201 to 204
+         6 clk_mem cycles after the last AXI4 response                 (47 to 48)    (189 to 190)
+         of the drain
+   4     rst_mem_n and rst_dsp_n asserted together,      50 (46)       49 to 51      200 to 202
+         rst_dsp_n released 1 clk_mem cycle after                      (46 to 47)    (188 to 189)
+         rst_mem_n
+   5     rst_mem_n, then rst_dsp_n asserted 1 clk_mem    45 (42)       45 to 47      196 to 198
+         cycle after rst_mem_n ends                                    (42 to 44)    (184 to 186)
+   6     rst_mem_n, then rst_dsp_n asserted 7 or 13      44 (41),      43 to 44      194 to 196
+         clk_mem cycles after rst_mem_n ends             43 (40)       (39 to 42)    (181 to 184)
+   7     rst_dsp_n alone, with AXI4 idle                 49 (45)       47 to 49      198 to 201
+                                                                       (44 to 46)    (186 to 188)
+   8     rst_dsp_n alone, with AXI4 transactions         63 (59)       48 to 78      199 to 229
+         outstanding                                                   (45 to 73)    (187 to 215)
+   ====  ==============================================  ============  ============  ==============
 
 After ``rst_mem_n`` the clk_mem side leaves its reset synchronizer in two
-cycles and its wait for ``dsp_up`` low in one more, and then waits its 16 idle
-cycles, so ``mem_ready`` rises in about the 20th clk_mem cycle. clk_dsp takes
-three cycles to synchronize it and start, and the rest is the fixed pipeline
-from the start of period 0 to its output pulse. After ``rst_dsp_n`` the clk_dsp
-side leaves its synchronizer in two cycles and holds ``dsp_up`` low for eight
-more, so the restart is shortest, 43 or 44 cycles, when the clk_mem side has
-finished its idle wait by then. A ``rst_dsp_n`` that ends early in that wait
-restarts when the wait ends. When AXI4 transactions were outstanding at the
-reset, the clk_mem side first drains them and only then starts its idle wait,
-so the latency grows with the memory's response time. The bench memory answers
-in 2 to 24 cycles. The bench holds the first three rows to 50 to 52 and 43 to
-47 clk_dsp cycles, and fails a restart outside them.
+cycles. Its reset has set ``mem_waiting``, so it leaves its wait for ``dsp_up``
+low in the next cycle and then waits its 16 idle cycles, and ``mem_ready``
+rises in about the 20th clk_mem cycle. The handshake of ``mem_waiting`` fits
+inside that wait. clk_dsp drops ``dsp_up`` when it sees ``mem_ready`` low while
+running, or ``mem_waiting`` high while not. clk_mem then sees ``dsp_up`` low
+and clears ``mem_waiting``, and clk_dsp raises ``dsp_up`` again once it sees
+that. The idle wait therefore sets cases 1 to 4, and none of them waits for
+the 127-cycle retry. clk_dsp takes three cycles to synchronize ``mem_ready``
+and start, and the rest is the fixed pipeline from the start of period 0 to its
+output pulse.
+
+After ``rst_dsp_n`` the clk_dsp side leaves its synchronizer in two cycles and
+holds ``dsp_up`` low for eight more. The clk_mem side's idle wait starts when
+its own reset ends, or, after a lone ``rst_dsp_n``, once it has seen ``dsp_up``
+fall and has drained. The restart is shortest when that wait has ended before
+``dsp_up`` rises again, as in case 6. In cases 5 and 7 the wait ends later and
+the restart follows its end. A lone 50 ns ``rst_dsp_n`` (case 7) ends well
+before the wait that its start began. In case 8 the drain comes first, so the
+latency grows with the memory's response time. The bench memory answers in 2
+to 24 cycles. The bench fails a restart outside 50 to 52 clk_dsp cycles in
+cases 1 to 3, 49 to 51 in case 4, 43 to 47 in cases 5 and 6, and 47 to 49 in
+case 7.
 
 The first AWVALID depends on the converter. With one sample every eight
 cycles from the first output pulse, as the bench gives, it follows that pulse
 by 151 or 152 clk_dsp cycles, the time to collect the 16 positions of the first
 burst and pass them to the AXI4 master.
-
-The clk_mem side leaves its wait for ``dsp_up`` low one cycle after its reset,
-because the synchronized level resets low, so a restart after ``rst_mem_n``
-rests on the idle wait and the reset width. A 50 ns reset holds ``mem_ready``
-low for at least 20 clk_mem cycles, and a running clk_dsp drops ``dsp_up``
-three cycles after ``mem_ready`` falls, long before the idle wait ends.
 
 Floorplan
 =========

@@ -275,7 +275,7 @@
 #define LTEM_DN_SEG_SCALE_S_SHIFT 0u
 #define LTEM_DN_SEG_SCALE_S_MASK 0xFFFFFFFFu
 
-/* COEF, RW: Coefficient word a of macro m at 0x4000 + 0x800 * m + 4 * a, with a = 2p + j for phase p. */
+/* COEF, RW: Coefficient word a of macro m at 0x4000 + 0x800 * m + 4 * a, with a = 2p + j for phase p. The words end below 0x4000 + 0x800 * TAPS/4 (0x5000 at 8 taps), and addresses from there to 0x7FFC are unmapped. */
 #define LTEM_COEF_OFFSET 0x4000u
 #define LTEM_COEF_COUNT 1024u
 #define LTEM_COEF_STRIDE 4u
