@@ -281,7 +281,7 @@ latency:
 
 # Insertion and skew of every tree in every mode, and the Gray pointer spread, on the routed block
 clock-insertion: $(FLOW_RESULTS)/6_final.gds
-	scripts/clock_insertion.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+	VIEWS=$(FLOW_OUT)/views scripts/clock_insertion.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 # Insertion by clock, mode and corner for the neighbors, written to handoff/ltem_insertion.rst. INSERTION_RUN
 # names the run in its header, for example INSERTION_RUN="run 14".
@@ -292,7 +292,7 @@ insertion-report: $(FLOW_RESULTS)/6_final.gds
 		--run "$(INSERTION_RUN)"
 
 gray-spread: $(FLOW_RESULTS)/6_final.gds
-	scripts/gray_spread.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+	VIEWS=$(FLOW_OUT)/views scripts/gray_spread.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
 
 # Netlist simulations of the final netlist: every scan chain shifted, and 200 triggers through each clock controller
 scan-shift: $(FLOW_RESULTS)/6_final.gds

@@ -84,6 +84,13 @@ modes = ["shift", "capture"]
 reason = "in the test modes the reset synchronizers pass the pins straight through, and the tester changes the resets only while the clocks are stopped"
 
 [[crossing]]
+scheme = "other"
+from = ["cnv_*", "m_axi_*", "dn_rram_read_data", "u_dn.u_range.scale_reg", "u_up.u_interp.carry_i",
+        "u_up.u_interp.sample_operand", "u_up.u_noise.high_sum", "u_up_write_stage.read_gray"]
+modes = ["shift"]
+reason = "in shift scan_trigger stays low, so the fast gates pass no edge and every tree runs on test_clk; with scan_en no longer held there, the check also sees clk_dsp and clk_mem behind the fast gates, and takes these ports and scan chain hops between the trees for crossings"
+
+[[crossing]]
 scheme = "static"
 from = ["*ring_base", "*ring_log2", "*noise_gain", "*noise_seed", "*noise_shape"]
 reason = "the ring and noise settings change only while CONTROL.run is 0, when neither clk_dsp nor clk_mem reads them"
