@@ -182,6 +182,13 @@ HANDSHAKE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(HANDSHAKE)/flow LTEM_EC
 
 handshake: $(HANDSHAKE_SYNTH)/results/1_synth.v
 	$(HANDSHAKE_MAKE) gds
+	$(MAKE) --no-print-directory $(HANDSHAKE)/frozen_start.odb
+
+# Start of the [frozen] comparison: the global-route database under the final netlist's instance names, since Yosys
+# reads no netlist with a cell and a wire of one name (flow/unique_names.tcl)
+$(HANDSHAKE)/frozen_start.odb: $(HANDSHAKE)/flow/results/5_1_grt.odb
+	cp $< $@
+	ROUTE_DB=$@ openroad -exit -no_init -no_splash flow/unique_names.tcl
 
 # Lock, design and bench of the ECO's RTL and bench copy
 handshake-function: $(HANDSHAKE_SRC)/design.json signoff-views

@@ -109,6 +109,8 @@ plusargs = ["+test=reset_ahb +seed=2", "+test=reset_ahb +seed=3", "+test=reset_a
             "+test=dsp_stopped_soft_stop +seed=2", "+test=dsp_stopped_ahb_reset", "+test=dsp_stopped_ahb_reset +seed=2",
             "+test=coef_read_dsp_reset"]
 
+# The ECO's layout against the global-route database of the frozen flow, from which its route stage starts, under
+# the final instance names (make handshake)
 [frozen]
-start = "build/handshake/flow/results/5_1_grt.odb"
+start = "build/handshake/frozen_start.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
