@@ -255,8 +255,10 @@ at 8 taps, and planned means that the run is not yet made.
        and times the scan ports at 20 ns, so the bench now changes it 5 to
        20 ns after a rising edge. At that budget the gate's setup has
        22.35 ns to spare at ss on run 19. The detour of the shift select
-       stays, and only the flow SDC times the gate's enable, since the mode
-       SDCs hold ``scan_en`` constant.
+       stays. Shift mode leaves ``scan_en`` free and times it on test_clk
+       with the 20 ns budget, so sign-off checks the gate's enable
+       (run 30: +18.005 ns of setup at ss and +2.372 ns of hold at ff at the test
+       gates).
      - ``make trigger`` (runs/route_run20.rst)
      - passes on run 19's final netlist with zero delay and with SDF at ss
        and ff

@@ -170,6 +170,23 @@ from ``scan_in[i]`` to ``scan_out[i]`` and hold 1,024 or 1,025 registers each,
 with two lockup latches where a chain changes tree (run 15). In shift every
 port is timed against test_clk with 20 ns each way.
 
+.. table:: Clock-gating checks at the controllers' gates, run 30 sign-off (setup / hold slack in ns)
+
+   ===============================  =======  ======================  =====================
+   Gate, enable                     Mode     ss_100C_1v60            ff_n40C_1v95
+   ===============================  =======  ======================  =====================
+   u_occ_dsp test gate, scan_en     shift    +18.005 / +8.297        +25.019 / +2.796
+   u_occ_mem test gate, scan_en     shift    +19.789 / +6.967        +25.550 / +2.372
+   u_occ_dsp fast gate, window      shift,   +7.935 / +3.465         +10.782 / +1.085
+                                    capture
+   u_occ_mem fast gate, window      shift,   +9.760 / +2.450         +11.993 / +0.749
+                                    capture
+   ===============================  =======  ======================  =====================
+
+The figures are from the sign-off run's timing tables (``timing/MODE/CORNER/sta.tsv``)
+at the gates' GATE pins. The test gates have no row in capture, where
+``scan_en`` is held at 0.
+
 The tester keeps ``scan_trigger`` low in functional mode and in shift. In
 capture it raises the pin once for each launch and capture, at any phase of the
 fast clocks. Each controller samples the pin with a two-flop synchronizer on

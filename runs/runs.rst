@@ -325,6 +325,28 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
      - not run
      - not measured
      - route_run29.rst
+   * - 30. The handshake ECO on the frozen block (``eco/handshake.tcl`` in the repair after routing, with the SRAM
+       address and mask pins buffered to 0.5 ns and a ``buf_4`` at SRAM outputs); the recorded run
+     - ``2080409`` flow and ECO files (scratch build from synthesis, 8 and 11 threads; finishing in the main checkout)
+     - GDS and the full sign-off run (FAIL: crossings and frozen, on the configuration; OPEN: antenna, clocks,
+       electrical; 25 passed); recorded
+     - +0.258 (sign-off, worst over every mode)
+     - not measured
+     - +0.033
+     - 0 router violations after the reroute and after each diode round; sign-off routing check 0
+     - 0
+     - 673,520
+     - route_run30.rst, signoff_run30.rst
+   * - 31. The same RTL change rebuilt from synthesis, beside run 30
+     - scratch clone of ``86bb6cd`` with the RTL change
+     - detailed route stopped after iteration 0 (70,539 violations) to give run 30 the cores
+     - +0.15 at the end of the global-route stage (flow SDC)
+     - not measured
+     - +0.01 at the end of the global-route stage (flow SDC)
+     - global route 65 (run 19's placement: 0)
+     - not run
+     - not measured
+     - route_run30.rst
 
 Run 5 in the test modes: shift setup +17.478 ns on test_clk, capture setup as in func on clk_dsp and clk_mem
 (+0.824, +1.982) and +17.478 ns on test_clk, hold +0.085 ns at worst (``build/flow/results/3_place.odb`` with

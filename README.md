@@ -14,7 +14,7 @@ are in [doc/interface.rst](doc/interface.rst), and the review findings with thei
 
 ![Run 26 placement and clock trunks](runs/ltem_placed_run26.png)
 
-Run 26 as routed, whose placement, tree and routes run 28, the recorded run, keeps with a second round of diodes,
+Run 26 as routed, whose placement, tree and routes runs 28 and 30 (the recorded run, with the handshake ECO) keep,
 drawn by `scripts/clock_tree_dump.tcl` and `scripts/clock_picture.py placement` from its final database without fill
 or power grid: the six SRAMs (blue) in two macro rows, the logic density in grey in the band between them and in the
 outer strips, registers coloured by unit (uplink pink, downlink red, AXI4 and memory control dark blue, register
@@ -38,91 +38,101 @@ The GDS is therefore not clean and is released for integration trials only.
 
 ## Status
 
-The design is **not signed off**. The recorded sign-off run is run 28's, `SIGNOFF OPEN` with 26 checks passed and
-antenna, clocks and electrical open ([runs/signoff_run28.rst](runs/signoff_run28.rst),
-[runs/route_run28.rst](runs/route_run28.rst)); the targets table below gives its figures, and every miss stands in
-`signoff/pending` with its figure. Routing, DRC and LVS are clean, setup (+0.258 ns) and hold (+0.039 ns) are met in
-every mode and corner, and every check of the sign-off's function groups passes. One bench run outside them fails
-and is listed (`mem_reset_dsp_stopped`, below).
+The design is **not signed off**. The recorded sign-off run is run 30's, on the handshake ECO of the frozen block
+([runs/signoff_run30.rst](runs/signoff_run30.rst), [runs/route_run30.rst](runs/route_run30.rst)). It ended
+`SIGNOFF FAIL`, with antenna, clocks and electrical open on their pending rows and two checks failed on the ECO's
+sign-off configuration: crossings, on 481 shift-mode paths that timing `scan_en` in shift brought in, and frozen,
+whose start database Yosys could not read. Both are fixed in the configuration, and crossings then passed on the
+same database; a second full run with both fixes was started. The targets table below gives the recorded run's
+figures, and every miss stands in `signoff/pending` with its figure. Routing, DRC and LVS are clean, setup
+(+0.258 ns) and hold (+0.033 ns) are met in every mode and corner, now with `scan_en` timed in shift, and the
+equivalence of the layout with the ECO's RTL passes.
 
-Run 28 is run 19's placement, tree and route (commit `fb9f3fe`, [runs/route_run19.rst](runs/route_run19.rst)) with
-the repair after detailed routing (`flow/post_route.tcl`, run inside the router's session as
-`POST_DETAIL_ROUTE_TCL`). On parasitics extracted with the kit's rules it repairs slew and capacitance with 10% in
-hand, puts a `buf_16` at the driver of each net still over a limit and a `buf_8` halfway to loads more than 200 um
-away (the SRAM output among them), repairs setup, legalizes only the changed cells, routes their nets again and
-then puts two rounds of diodes. The 7,230 nets routed through the band's dense spot (x 700 to 1,200 um, y 500 to 700
-um) stay out of it: no reroute there converged in runs 22 to 24, while with them kept out every reroute of the
-session reaches 0 router violations. Against run 19, antenna nets fell from 127 to 61 (67 after one round, run 26),
-slew misses at ss from 1,286 to 699, capacitance misses at ss from 18 to 12, and the SRAM output u_coef_ram[1]
-dout0[31] from 304.4 fF to 29.58 fF (its limit is 27.56 fF).
+### The handshake ECO
+
+The frozen RTL (`rtl/`) breaks two rules of the interface document, found after the freeze:
+
+- A `rst_mem_n`, a write of `CONTROL.run` 0 and then 1, or `hresetn` and a write of 1, while clk_dsp is stopped
+  mid-stream, lets the clk_mem side start a stream on its own (review finding L3). The clk_mem side takes the
+  stopped clk_dsp's old `dsp_up` as a new start, because its synchronizer resets low and a stop on `run` returns it
+  straight to its idle state.
+- A coefficient read cut by `rst_dsp_n` late in its wait ends OKAY with a zero word, because the clk_dsp side clears
+  the read word at once while hclk still sees the acknowledge.
+
+The repair is an ECO on the frozen block, so that the route that converges (run 19's placement) stays. A rebuild
+from synthesis with the same change places differently, and its router did not converge (run 29). The ECO has two
+halves that make the same change:
+
+- `eco/handshake.patch`, applied by `make handshake-src` to a copy of the RTL and bench in `build/handshake/src`. It
+  adds the flop `mem_waiting` on the clk_mem side, set by its reset and by a stop on `run` and cleared by `dsp_up`
+  sampled low, resets the `dsp_up` synchronizer to 1, synchronizes `mem_waiting` into clk_dsp, where it makes `run`
+  count as low while the stream is not running, and takes the reset off the coefficient read word. It also adds the
+  bench runs `dsp_stopped_soft_stop`, `dsp_stopped_ahb_reset` and `coef_read_dsp_reset`, lengthens
+  `mem_reset_dsp_stopped` to a 10 us stop, and adds the missing rows to `reset_short`. Every such run fails on the
+  frozen RTL and passes on the copy, and every restart latency of the specification is unchanged.
+- `eco/handshake.tcl`, which the route stage applies at the start of the repair after routing, inside the router's
+  session (`make handshake`, the same flow with `LTEM_ECO_TCL` set). It remasters the two `dsp_up` synchronizer
+  flops to set-type scan flops, adds `mem_waiting`, its two-flop synchronizer and four gates, stitches the three new
+  flops into their chains, and swaps the 32 read-word flops for scan flops without reset. A routed database read into
+  a new session has not routed again here, so the ECO runs where the router keeps its pin access.
+
+`signoff/ltem_handshake.toml` is the ECO's sign-off configuration, with the frozen block's limits, the RTL copy as the
+design, the synthesis of that copy as the netlist for the equivalence check, and a `[frozen]` table against the
+global-route database from which the ECO's route stage starts. `signoff/ltem.toml` stays the frozen RTL's.
 
 The misses left, each with three or more attempts behind it:
 
-- clk_dsp and clk_mem insertion (4.032 and 3.244 ns against 3.2 ns) and the skew of every tree (0.615 to 0.781 ns
+- clk_dsp and clk_mem insertion (4.041 and 3.242 ns against 3.2 ns) and the skew of every tree (0.619 to 0.787 ns
   against 0.6 ns): the distribution was redesigned as the revised plan directs (trunk, root at the centroid of the
   sinks, three fixed levels, test_clk balanced to the roots); the trials are in
   [runs/clock_distribution.rst](runs/clock_distribution.rst) and [runs/trial_clock_tree.rst](runs/trial_clock_tree.rst).
   The trunk and the controller take about 1.4 ns of clk_dsp's insertion before the tree.
-- Clock slew at tt (191.5 ps against 150 ps at 336 pins): leaf gate copies (`sdlclkp_4`, the largest gate) drive
-  eight registers over up to 80 um. Groups within 40 um met it (run 15, 143.9 ps) but crowd the dense spot, where
-  run 15's router stopped with 145 violations; trial 21 allowed more than six registers only within 40
-  um and overflowed at global route with setup -0.88 ns ([runs/route_run20.rst](runs/route_run20.rst)); the gate
-  split after routing put 33 of its 56 copies in the spot and its reroute did not converge (run 22).
+- Clock slew at tt (190.98 ps against 150 ps): leaf gate copies (`sdlclkp_4`, the largest gate) drive eight
+  registers over up to 80 um. Groups within 40 um met it (run 15, 143.9 ps) but crowd the dense spot, where run
+  15's router stopped with 145 violations; trial 21 allowed more than six registers only within 40 um and overflowed
+  at global route with setup -0.88 ns ([runs/route_run20.rst](runs/route_run20.rst)); the gate split after routing
+  put 33 of its 56 copies in the spot and its reroute did not converge (run 22).
 - Antennas, slew and capacitance, mostly on the nets through the dense spot: the repair after routing cannot reach
   them (runs 22 to 24), and giving the spot room before the route failed five times
   ([runs/dense_spot_attempts.rst](runs/dense_spot_attempts.rst)). Run 27's last diode round on the spot's nets
   left 95 router violations there after 15 iterations and was taken back
-  ([runs/route_run27.rst](runs/route_run27.rst)), and run 28's second round of the hook's own kind cleared 6 more
-  nets. The SRAM output u_coef_ram[1] dout0[31] stays 2 fF over its limit at tt and ff because the repair's
-  `buf_16` at its pin has 13.6 fF of input alone; a `buf_4` there (2.4 fF, as the global-route stage already puts at
-  SRAM outputs) was prepared for run 29 but never reached, so it is not in the flow yet.
-
-One miss has fewer than three attempts: review finding L3 (`mem_reset_dsp_stopped`, listed by `make bench-misses`),
-where a `rst_mem_n` while clk_dsp is stopped starts a stream on its own. A first fix on the clk_mem side alone
-broke the restart latency of `reset_short`. A second, on both sides of the handshake (a new level `mem_waiting`
-from the clk_mem side that makes clk_dsp drop a held `dsp_up`), passes that run, the bench, coverage, mutants and
-`reset_short` with seeds 1 to 80 on RTL, with the restart after `rst_mem_n` one clk_mem cycle shorter. It needs the
-block rebuilt from synthesis. Run 29 did that, and its first detailed route stood at 426 violations after 15
-iterations, 314 of them in a new congested area by the AXI4 pins, so it was stopped and the RTL stays as frozen
-([runs/route_run29.rst](runs/route_run29.rst)).
-
-Each hand-off Liberty view now comes with a hold library (`handoff/ltem_MODE_CORNER_min.lib`, read with
-`read_liberty -min`) whose clock-to-output arcs carry the earliest arrivals, since `write_timing_model` gives the
-latest only. With it `make check-views` passes on run 28's views: hold at the outputs is within 0.160 ns of flat
-timing, where `s_ahb_hrdata[13]` was 9.676 ns optimistic on run 26 ([handoff/README.rst](handoff/README.rst)).
+  ([runs/route_run27.rst](runs/route_run27.rst)). The SRAM address and mask pins are now held to 0.5 ns (a
+  sign-off copy of the macro views, since `set_max_transition` takes no pins); the repair buffers their nets at the
+  driver, and 8 pins of `u_dn_read_ram` stay over, worst `addr0[4]` at 0.633 ns at ss (38 over after global route,
+  worst 1.697 ns).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slower leg's output rate | at least 10 MS/s | 10.0 MS/s | run 28 sign-off, goals |
-| Bench runs, RTL and netlists | all pass | 18 of 18 on RTL; synthesized and final netlists pass (24 of 24) | run 28 sign-off, bench and gatesim |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 99.1% | run 28 sign-off, coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | run 28 sign-off, mutants |
-| Outline | 5:4, at most 2,752,820 um2 | die 1855.00 x 1484.00 um (2,752,820 um2) | run 28 sign-off, goals |
+| Slower leg's output rate | at least 10 MS/s | 10.0 MS/s | run 30 sign-off, goals |
+| Bench runs, RTL and netlists | all pass | 18 of 18 on the ECO's RTL, with the 12 extra runs; synthesized and final netlists pass (24 of 24) | run 30 sign-off, bench and gatesim |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 99.1%, on the ECO's RTL with every extra run (the new ones pass there) | run 30 sign-off, coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | run 30 sign-off, mutants |
+| Outline | 5:4, at most 2,752,820 um2 | die 1855.00 x 1484.00 um (2,752,820 um2) | run 30 sign-off, goals |
 | Starting utilization | 45% | 44.8% (590,157 um2 of cells and taps) | runs 15, 19, 26 and 28 (one placement), floorplan check |
 | Region density | band at most 64%, south channel at most 25% | band 63.7%, channel 11.9% at placement; 82.1% and 85.5% in the dense spot's 200 x 140 um windows after global route (run 15's flow: 87.0% and 91.1%) | run 15 and run 19 placement (the same), floorplan check; runs/route_run19.rst |
-| Scan chains | 8, within 5% | 1,024 to 1,025 flops, 2 lockup latches; shift simulation passes on all 8 | run 19 floorplan check (run 28's placement); run 28, `make scan-shift` |
-| Setup slack, ss_100C_1v60 | at least 0 in every mode | +0.258 ns, worst over every mode | run 28 sign-off, slack |
-| Hold slack, every corner | at least 0 in every mode | +0.039 ns, worst over every mode and corner; removal passes | run 28 sign-off, slack |
-| clk_dsp, clk_mem insertion, every mode | at most 3.2 ns | **missed**: func 4.032 and 3.244 ns; shift on test_clk 4.226 and 4.189 ns (ss); every row at ff passes | run 28, `make clock-insertion` |
-| hclk insertion, every mode | at most 4.0 ns | func 2.833 ns; shift and capture on test_clk 3.961 ns (ss) | run 28, `make clock-insertion` |
-| Skew within each domain | at most 0.6 ns | **missed**: clk_dsp 0.781, clk_mem 0.740, hclk 0.615 ns (ss); test_clk across the trees 0.880 ns (ss), 0.357 ns (ff) | run 28, `make clock-insertion` |
-| Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner | run 28 sign-off, clocks |
-| Clock slew at tt | at most 150 ps | **missed**: 191.5 ps at u_regs.up_seg_d2[40], 336 of 8,215 clock pins over, behind 42 gate copies of 8 or 9 registers and one trunk net (run 19: 196.19 ps; run 15: 143.9 ps) | run 28 sign-off, clocks |
-| Gray pointer bit spread | at most 4 ns | passes: 8 buses of 80 bits within 4.0 ns at ss and ff | run 28, `make gray-spread` |
-| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs | `make latency` on the frozen RTL, rerun with run 28 |
-| Two pulses per trigger, no runt | 200 triggers per fast domain | passes at zero delay and with SDF at ss and ff: 2 fast pulses per trigger, shortest low 6.090 ns at ss against 5.625 ns (clk_dsp) | run 28, `make trigger` |
-| No control output unknown after reset | four-state simulation | pass | `make four-state` on the frozen RTL, rerun with run 28 |
-| Static IR drop | at most 2.5% per rail | passes, with ideal supplies at the met5 pins | run 28 sign-off, ir |
-| Power, workload at tt | reported | 94.43 mW (estimate: the SRAMs' power comes from typical-only views) | run 28 sign-off, power |
-| DRC | clean | clean (kit deck) | run 28 sign-off, drc |
-| Routing, LVS | clean | 0 router violations; LVS clean | run 28 sign-off, routing and lvs |
-| Antennas | within the rules | **missed**: 61 nets over the ratio (run 26, one diode round: 67, 50 of them routed through the band's dense spot; run 19: 127; run 15: 147) | run 28 sign-off, antenna |
-| Slew, capacitance | within the rules | **missed**: 699 slew misses at ss, 74 at tt, none at ff (run 19: 1,286, 92, 0); 12 capacitance misses at ss, worst 293.8 fF against 198.7 fF on a net through the dense spot, and 1 at tt and ff, the SRAM output u_coef_ram[1] dout0[31] at 29.58 fF against 27.56 fF (run 19: 18 misses, that output at 304.4 fF) | run 28 sign-off, electrical |
+| Scan chains | 8, within 5% | 1,024 to 1,027 flops with the ECO's three, 2 lockup latches; shift simulation passes on all 8 | run 30, floorplan check and `make scan-shift` |
+| Setup slack, ss_100C_1v60 | at least 0 in every mode | +0.258 ns, worst over every mode | run 30 sign-off, slack |
+| Hold slack, every corner | at least 0 in every mode | +0.033 ns, worst over every mode and corner; removal passes | run 30 sign-off, slack |
+| clk_dsp, clk_mem insertion, every mode | at most 3.2 ns | **missed**: func 4.041 and 3.242 ns; shift on test_clk 4.228 and 4.179 ns (ss); every row at ff passes | run 30, `make clock-insertion` |
+| hclk insertion, every mode | at most 4.0 ns | func 2.836 ns; shift and capture on test_clk 3.966 ns (ss) | run 30, `make clock-insertion` |
+| Skew within each domain | at most 0.6 ns | **missed**: clk_dsp 0.787, clk_mem 0.732, hclk 0.619 ns (ss); test_clk across the trees 0.881 ns (ss), 0.357 ns (ff) | run 30, `make clock-insertion` |
+| Port register skew | within 0.5 ns of the mean | passes for every clock, mode and corner | run 30 sign-off, clocks |
+| Clock slew at tt | at most 150 ps | **missed**: 190.98 ps at u_regs.up_seg_d2[40], 344 of 8,218 clock pins over, behind 42 gate copies of 8 or 9 registers and one trunk net (run 19: 196.19 ps; run 15: 143.9 ps) | run 30 sign-off, clocks |
+| Gray pointer bit spread | at most 4 ns | passes: 8 buses of 80 bits within 4.0 ns at ss and ff | run 30, `make gray-spread` |
+| Latency, last-tap read to output | at most 23 cycles, equal | 17 cycles on both legs | `scripts/latency.sh` on the ECO's RTL copy, with run 30 |
+| Two pulses per trigger, no runt | 200 triggers per fast domain | passes at zero delay and with SDF at ss and ff: 2 fast pulses per trigger, shortest low 6.090 ns at ss against 5.625 ns (clk_dsp) | run 30, `make trigger` |
+| No control output unknown after reset | four-state simulation | pass | `scripts/four_state.sh` on the ECO's RTL copy, with run 30 |
+| Static IR drop | at most 2.5% per rail | passes, with ideal supplies at the met5 pins | run 30 sign-off, ir |
+| Power, workload at tt | reported | 94.49 mW (estimate: the SRAMs' power comes from typical-only views) | run 30 sign-off, power |
+| DRC | clean | clean (kit deck) | run 30 sign-off, drc |
+| Routing, LVS | clean | 0 router violations; LVS clean | run 30 sign-off, routing and lvs |
+| Antennas | within the rules | **missed**: 62 nets over the ratio (run 28: 61; run 26, one diode round: 67, 50 of them routed through the band's dense spot; run 19: 127) | run 30 sign-off, antenna |
+| Slew, capacitance | within the rules; SRAM address and mask pins 0.5 ns | **missed**: 745 slew misses at ss, 74 at tt, none at ff (run 28: 699, 74, 0), 8 of them SRAM address pins of u_dn_read_ram, worst 0.633 ns; 10 capacitance misses at ss, worst 294.0 fF against 198.7 fF on a net through the dense spot, none at tt and ff (run 28: the SRAM output u_coef_ram[1] dout0[31] at 29.58 fF against 27.56 fF, now met with a buf_4) | run 30 sign-off, electrical |
 
 SRAM timing and power come from typical-only views, so every figure that involves an SRAM is an estimate.
 
 Other open items: review finding L4 (the shift select's repeaters stay where placement left them when the tree step
-moves the clk_dsp controller, and only the flow SDC times the test gates' enable).
+moves the clk_dsp controller; shift mode now times `scan_en` to the test gates' enables, with +18.005 ns of setup at ss and +2.372 ns of hold at ff at the test gates in run 30's sign-off).
 
 Known weaknesses: setup at scan_trigger, scan_in and the domain resets is bounded only in flat timing; the test_clk padding is a
 setting, since the tree step's own session read test_clk without its wires; the SRAM Liberty views are typical
@@ -132,8 +142,12 @@ reads its own copy of the SRAM Liberty. The repair after routing runs only insid
 database read into a new session does not route again (`DRT-1010`, then 671,208 violations in a probe on run 25's
 database, [runs/route_run27.rst](runs/route_run27.rst)). The route that converges belongs to run 19's placement:
 the block rebuilt from synthesis with a small RTL change (run 29) placed differently and its router stood at 426
-violations after 15 iterations, against run 19's 8, so any change before routing must expect to redo the routing
-work ([runs/route_run29.rst](runs/route_run29.rst)).
+violations after 15 iterations, against run 19's 8, and run 31, the handshake change rebuilt from synthesis,
+overflowed 65 times at global route, so any change before routing must expect to redo the routing work
+([runs/route_run29.rst](runs/route_run29.rst), [runs/route_run30.rst](runs/route_run30.rst)). In the ECO's RTL the
+clk_mem side's wait for `dsp_up` low always ends one cycle after its reset, because `mem_waiting` gates `dsp_up`
+there, so that state's hold branch is never taken and mutant 12 survives in it. The ECO's route stage routes the
+whole block again before it applies the ECO, so `make handshake` takes as long as the frozen flow.
 
 The closure runs before run 26, each with what it changed and gave, are told in
 [runs/closure_history.md](runs/closure_history.md); the run table is [runs/runs.rst](runs/runs.rst).
@@ -152,16 +166,19 @@ compiler.
 
 | Target | What it runs |
 |---|---|
-| `make function` | `signoff run signoff/ltem.toml --only lock,design,bench,coverage,mutants` |
+| `make function` | `signoff run signoff/ltem.toml --only lock,design,bench,coverage,mutants` on the frozen RTL |
+| `make handshake-function` | `signoff run signoff/ltem_handshake.toml --only lock,design,bench` on the ECO's RTL and bench copy |
 | `make place` | synthesis, floorplan with scan insertion, placement and chain stitching (`build/flow/results/3_place.odb`) |
 | `make early` | `signoff run signoff/ltem.toml --early` on the placed database |
 | `make check-floorplan` | `scripts/check_floorplan.tcl`: outline, utilization, macros, pins, layers, regional densities and chains |
 | `make four-state` | `scripts/four_state.sh`: the RTL in Icarus, no control output unknown after reset |
-| `make ci` | all five, in that order |
+| `make ci` | all six, in that order |
 
-`make signoff` rebuilds everything from a clean checkout: the flow to GDS, the hand-off views and their checks, the full
-`signoff run signoff/ltem.toml` and the project's own scripts. It takes hours and runs outside CI. The own scripts
-are also targets of their own:
+`make signoff` rebuilds everything from a clean checkout: the ECO's flow to GDS (`make handshake`), the hand-off views
+and their checks, the full `signoff run signoff/ltem_handshake.toml` and the project's own scripts
+(`make handshake-checks`, `check-floorplan`, `check-register-map`). It takes hours and runs outside CI. The own
+scripts are also targets of their own, on the frozen flow's folder by default and on the ECO's with
+`FLOW_OUT=build/handshake/flow LTEM_ECO_TCL=eco/handshake.tcl`:
 
 | Target | Script | What it checks |
 |---|---|---|
@@ -176,9 +193,11 @@ are also targets of their own:
 | `make check-views` | `scripts/view_timing.tcl`, `scripts/check_views.tcl` | every port timed against each hand-off Liberty view and flat on the netlist and SPEF, within 50 ps or a stated cause |
 | `make check-lef` | `scripts/check_lef.tcl` | the hand-off LEF read beside the kit's technology LEF: pins against the netlist, obstructions, supply pins |
 | `make check-register-map` | `scripts/register_map.py --check` | the register map's generated copies are up to date with `doc/registers.yaml` |
-| `make bench-misses` | `scripts/bench_misses.sh` | bench runs that fail on the frozen RTL and stay listed as misses (now `mem_reset_dsp_stopped`) |
 
-Other targets: `make gds` (the flow to `build/flow/results/6_final.gds`), `make handoff` (GDS, netlist and SPEF
+Other targets: `make gds` (the frozen block's flow to `build/flow/results/6_final.gds`), `make handshake` (the
+ECO's flow to `build/handshake/flow/results/6_final.gds`, with the synthesis of its RTL copy in
+`build/handshake/synth`), `make signoff-views` (the SRAM Liberty copies that sign-off reads, with the address and
+mask pins held to 0.5 ns), `make handoff` (GDS, netlist and SPEF
 in `build/handoff` with their sha256, and the abstract LEF, Liberty of every mode at ss, tt and ff and the
 three-mode constraints, also copied to `handoff/`), `make register-map` (the register map's document, JSON, C
 header and bench table from `doc/registers.yaml`), `make eco-trial` (the ECO script on a copy of the routed
@@ -190,7 +209,8 @@ and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `ltem` |
+| `rtl/` | SystemVerilog, one module per file, top `ltem`, frozen |
+| `eco/` | the handshake ECO: the patch of the frozen RTL and bench, and the script that makes the same change on the layout |
 | `tb/` | self-checking testbench `ltem_tb` with its AXI4 memory model |
 | `tests/` | case files from the model, the four-state and latency benches, netlist benches and cell models |
 | `model/` | bit-exact reference model, case generator, model tests, Murphi models |
