@@ -64,7 +64,8 @@ Two checks failed on the sign-off configuration, not on the layout:
   passed, 12 of 12 items.
 - frozen: Yosys could not read the netlist of the start database, since the global-route database has a cell and a
   wire of one name (``clk_dsp_controller``), which ``flow/unique_names.tcl`` renames only before finishing. The start
-  is now a copy of that database with the same renaming (commit ``8f2a240``).
+  is now a copy of that database with the same renaming (commit ``8f2a240``). ``signoff run --only frozen`` on the
+  same database then passed, 4 of 4 items (ports, pins, pin order and outline as at the start).
 
 The open items are the rows of ``signoff/pending``:
 
