@@ -328,8 +328,8 @@ the kit's deck. Cell area is the placed standard-cell area without the macros.
    * - 30. The handshake ECO on the frozen block (``eco/handshake.tcl`` in the repair after routing, with the SRAM
        address and mask pins buffered to 0.5 ns and a ``buf_4`` at SRAM outputs); the recorded run
      - ``2080409`` flow and ECO files (scratch build from synthesis, 8 and 11 threads; finishing in the main checkout)
-     - GDS and the full sign-off run (FAIL: crossings and frozen, on the configuration; OPEN: antenna, clocks,
-       electrical; 25 passed); recorded
+     - GDS and the full sign-off run (OPEN: antenna, clocks, electrical; 27 passed; a first run failed crossings
+       and frozen on the configuration); recorded
      - +0.258 (sign-off, worst over every mode)
      - not measured
      - +0.033

@@ -1,8 +1,58 @@
 Run 30: sign-off of the handshake ECO
 =====================================
 
-A second run with both fixes is in progress; until it ends, the run below is the recorded one, and its record
-is the ``runs/signoff.csv`` that it wrote.
+The recorded run is the second: ``signoff run signoff/ltem_handshake.toml --record -j 10 --out
+build/signoff/full3``, from commit ``8f2a240`` (the pending list of ``ab1e4a1``, and the crossing and frozen fixes
+below), on the same database, 08:01 to 08:53 UTC on 2026-12-26. It ended::
+
+    SIGNOFF OPEN ltem (not signed off): 27 passed; open: antenna, clocks, electrical; not applicable: rebuilt, levels,
+    faults, record
+
+Figures line of the recorded run::
+
+    figures: bench_leg_msps=10 synth_cells=76405 die_area_um2=2.7528e+06 core_area_um2=2.6498e+06
+    cell_area_um2=6.7352e+05 wire_length_um=3.1269e+06 power_mw=94.493 period_ns=12.5 setup_slack_ns=0.2584
+    hold_slack_ns=0.032735 timed_endpoints=87654 exceptions=55 excepted_endpoints=33930 max_delays_ns=28.833
+    die_aspect=1.25
+
+Each check's verdict line, in the run's order::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  frozen       4 of 4 items passed, 662 s
+    PASS  lvs          11 of 11 items passed, 969 s
+    PASS  placement    4 of 4 items passed, 1364 s
+    PASS  crossings    12 of 12 items passed, 1418 s
+    PASS  grid         7 of 7 items passed, 1428 s
+    PASS  equiv        6 of 6 items passed, 1441 s
+    PASS  bench        18 of 18 items passed, 1457 s
+    PASS  drc          3 of 3 items passed, 1483 s
+    OPEN  antenna      0 of 1 items passed, 1515 s
+    PASS  coverage     3 of 3 items passed, 1794 s
+    PASS  parasitics   3 of 3 items passed, 1935 s
+    OPEN  electrical   19 of 28 items passed, 1936 s
+    PASS  corners      15 of 15 items passed, 1938 s
+    PASS  slack        72 of 72 items passed, 1939 s
+    PASS  routing      6 of 6 items passed, 1948 s
+    PASS  power        6 of 6 items passed, 1996 s
+    PASS  macros       11 of 11 items passed, 2125 s
+    PASS  ir           2 of 2 items passed, 2158 s
+    OPEN  clocks       24 of 27 items passed, 2277 s
+    PASS  constrained  26 of 26 items passed, 2277 s
+    PASS  exceptions   3 of 3 items passed, 2278 s
+    PASS  sdc          32 of 32 items passed, 2278 s
+    PASS  rtl          6 of 6 items passed, 2357 s
+    PASS  mutants      2 of 2 items passed, 2498 s
+    PASS  gatesim      24 of 24 items passed, 2756 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Its figures are those of the first run below, which differs only in the two checks that failed there.
 
 The first run, ``signoff run signoff/ltem_handshake.toml --record -j 8 --out build/signoff/full``, from commit
 ``ab1e4a1`` with that commit's pending list (written before it from the route stage's report), on run 30's

@@ -38,15 +38,14 @@ The GDS is therefore not clean and is released for integration trials only.
 
 ## Status
 
-The design is **not signed off**. The recorded sign-off run is run 30's, on the handshake ECO of the frozen block
-([runs/signoff_run30.rst](runs/signoff_run30.rst), [runs/route_run30.rst](runs/route_run30.rst)). It ended
-`SIGNOFF FAIL`, with antenna, clocks and electrical open on their pending rows and two checks failed on the ECO's
-sign-off configuration: crossings, on 481 shift-mode paths that timing `scan_en` in shift brought in, and frozen,
-whose start database Yosys could not read. Both are fixed in the configuration, and each then passed on the same
-database in a run of its own (`--only crossings`, `--only frozen`); a second full run with both fixes was started. The targets table below gives the recorded run's
-figures, and every miss stands in `signoff/pending` with its figure. Routing, DRC and LVS are clean, setup
-(+0.258 ns) and hold (+0.033 ns) are met in every mode and corner, now with `scan_en` timed in shift, and the
-equivalence of the layout with the ECO's RTL passes.
+The design is **not signed off**. The recorded sign-off run is run 30's, on the handshake ECO of the frozen block:
+`SIGNOFF OPEN` with 27 checks passed and antenna, clocks and electrical open
+([runs/signoff_run30.rst](runs/signoff_run30.rst), [runs/route_run30.rst](runs/route_run30.rst)). The targets table
+below gives its figures, and every miss stands in `signoff/pending` with its figure. Routing, DRC and LVS are
+clean, setup (+0.258 ns) and hold (+0.033 ns) are met in every mode and corner, now with `scan_en` timed in shift,
+and the layout is proved equivalent to the ECO's RTL. A first sign-off run on the same database failed crossings
+and frozen on the ECO's configuration (481 shift-mode paths that timing `scan_en` brought in, and a start database
+that Yosys could not read); both were fixed in the configuration before the recorded run.
 
 ### The handshake ECO
 
